@@ -19,6 +19,11 @@ endif
 
 include flow/common/platform.mk
 
+# Each level's own flow settings
+# Both files are read, and each level's stages hash only their own.
+include flow/levels/hcmp_lane.mk flow/levels/hcmp.mk
+LEVEL_SETTINGS = $(wildcard flow/levels/$(LEVEL).mk)
+
 # Level settings
 # The estimate is the plan's, the planned size is the specification's limit.
 CELL_ESTIMATE_hcmp_lane := 24000

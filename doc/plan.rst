@@ -136,7 +136,9 @@ The block is a rectangle of about 3 : 1. The eight lanes stand in a row under a 
 
 The coder reads the staging memories through two read chains along the south strip, one from lane 0 east to lane 3 and one from lane 7 west to lane 4. The coder sends the read address and lane number to all eight staging writes, and the addressed memory's word and its pixel's exponent pass on through a multiplexer in each staging write toward the coder. The chains carry no registers, so a read still takes two cycles. At any point in the strip the read data therefore needs 68 wires on each side of the coder, where eight separate buses of 64 bits had overflowed the strip in the first top placement.
 
-The staging memory (``fakeram_256x64``) is 16.72 um wide and 42.0 um high. A FinFET process allows a macro to be mirrored or turned by 180 degrees, never by 90, so the memory stands upright. Each lane therefore has a notch in its south-west corner, 21.06 um wide and 31.05 um high, in which its memory stands, mirrored so that its pins face east toward its staging write. The lower part of the memory lies in the south strip. The notch leaves a gap of 4.3 um beside the memory, in which its pins come down on M3 (the staging memory trial in ``runs/``).
+The staging memory (``fakeram_256x64``) is 16.72 um wide and 42.0 um high. A FinFET process allows a macro to be mirrored or turned by 180 degrees, never by 90, so the memory stands upright. Each lane therefore has a notch in its south-west corner, 21.06 um wide and 43.2 um high, in which its memory stands, mirrored so that its pins face east toward its staging write. The memory stands wholly above the south strip, so that the strip's wires pass under it on every layer; in top run 12, with the memory's lower part in the strip (a notch of 31.05 um), each memory's column blocked M1 to M4 across the strip and global routing overflowed (``runs/top_strip.rst``). The notch leaves a gap of 4.3 um beside the memory, in which its pins come down on M3 (the staging memory trial in ``runs/``).
+
+The south strip is 16.2 um high, above the 11.34 um that the top's utilization target gives: up to 764 nets cross one column of the strip, and at 11.34 um its global route resolved its overflow only by detours over the lanes that cost 760 ps of setup (``runs/top_strip.rst``). The top's own area is therefore larger than its target asks.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -147,18 +149,18 @@ The staging memory (``fakeram_256x64``) is 16.72 um wide and 42.0 um high. A Fin
      - 23,172, 3,099 um2 with 3,996 flops
    * - Lane banks
      - 8 x 234 um2 = 1,873 um2
-   * - Lane outline at 54%
-     - 63.07 x 167.13 um with a 21.06 x 31.05 um notch, 9,747 um2 of core without the notch
+   * - Lane outline at 54% after routing
+     - 63.07 x 185.22 um with a 21.06 x 43.2 um notch, 10,625 um2 of core without the notch
    * - Top cells (synthesis, lanes as black boxes)
      - 15,345, 2,125 um2
    * - Staging memories
      - 8 x 702 um2 = 5,618 um2
-   * - Top's own area at 52%
-     - 15,744 um2
+   * - Top's own area
+     - 19,340 um2 with a 16.2 um south strip; 16,814 um2 at 52% (an 11.34 um strip)
    * - Die
-     - 523.15 x 182.52 um (2.87 : 1), lanes at a pitch of 65.23 um with 2.16 um channels
+     - 523.15 x 204.12 um (2.56 : 1), lanes at a pitch of 65.23 um with 2.16 um channels; 523.15 x 199.26 um (2.63 : 1) with the strip that 52% gives
 
-The lanes' height follows from 54% over the notched core. The notch made them about 10 um taller than the plan's 152 um, so the die is 2.87 : 1. A ratio of exactly 3 : 1 would need lanes about 64.8 um wide.
+The lanes' height follows from 54% after routing over the notched core: the lane is sized for its routed cells, which the tree, repair and hold buffers make 14% larger than its placed ones. The notch and the routed sizing made the lanes about 33 um taller than the plan's 152 um, and the strip that the top's wires need adds 5 um, so the die is 2.56 : 1.
 
 Utilization is the area of standard cells (taps and buffers included) and macros over the core. For a lane the notch is taken out of the core, and for the top the lanes' notched outlines are taken out. The sign-off tool's macro check compares bounding boxes, so it sees each memory inside its lane's box. The project's own overlap check compares the lanes' notched outlines instead.
 
@@ -167,4 +169,4 @@ In each lane the banks stand in two columns of four along the west and east edge
 Power
 -----
 
-The lane routes its signals on M2 to M5. Its grid has M1 and M2 rails, vertical M5 straps and horizontal M6 straps, which are its supply pins, and M6 carries nothing else, so the top can run its wires on M6 over the lanes. The top needs this because the staging memories block M1 to M4 across most of the south strip's height, and about 600 of its nets cross each of the memories next to the central logic (``runs/place_chain.rst``). M5 straps cross the banks' M4 supply pins. At the top, rails and M5 and M6 straps cover its own rows, and vertical M7 straps over the whole die are the block's supply pins and join the lanes' M6 pins. The upright staging memories are joined from the top's straps by stacked vias. Of the 3% static drop allowed on each rail, 2% belongs to the lane and 1% to the top's grid, because the drops of the two levels add. Drop analysis takes 1.2 mW for each bank and 2.5 mW for each staging memory.
+The lane routes its signals on M2 to M5. Its grid has M1 and M2 rails, vertical M5 straps and horizontal M6 straps, which are its supply pins, and M6 carries nothing else, so the top can run its wires on M6 over the lanes. The top first needed this while the staging memories blocked M1 to M4 across most of the south strip's height (``runs/place_chain.rst``); the memories now stand above the strip, and M6 over the lanes stays open to the top. M5 straps cross the banks' M4 supply pins. At the top, rails and M5 and M6 straps cover its own rows, and vertical M7 straps over the whole die are the block's supply pins and join the lanes' M6 pins. The upright staging memories are joined from the top's straps by stacked vias. Of the 3% static drop allowed on each rail, 2% belongs to the lane and 1% to the top's grid, because the drops of the two levels add. Drop analysis takes 1.2 mW for each bank and 2.5 mW for each staging memory.

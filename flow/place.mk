@@ -4,13 +4,12 @@ STAGES += floorplan pdn place
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 # Level settings
-# Every lane has a notch in its south-west corner, in which its staging memory stands. The notch's
-# size is the staging memory trial's. PLACE_GROWTH stands for the cells that the flow adds to each
-# level's synthesized cells. The lane's placement is sized to its target. The top is sized for its
-# routed database: its clock tree stage adds clock gate copies, delay and hold buffers, about 15% of
-# its cell area, and sized for placement (1.06) its south strip overflowed global routing (834 in
-# the placement estimate, over 20,000 after the tree) and ended at 54.7% after the tree. With 1.25
-# the strip is 1.9 um higher, the estimate 142, and the tree stage 51.3%.
+# Every lane has a notch in its south-west corner, in which its staging memory stands. The notch is
+# the staging memory trial's width, 21.06 um, and high enough that the memory (42.0 um) stands wholly
+# above the top's south strip: with the memory's lower part in the strip, its columns blocked M1 to
+# M4 across the strip and left M6 as the only horizontal layer (124 overflow at global route in top
+# run 12). PLACE_GROWTH (flow/levels) stands for the cells that the flow adds to each level's
+# synthesized cells.
 PIXELS := $(shell sed -n 's/.*localparam int PIXELS = \([0-9]*\);.*/\1/p' rtl/lib/hcmp_pkg.sv)
 BANK_MACRO := fakeregfile_64x64
 TAP_CELL := TAPCELL_ASAP7_75t_$(VT_MAIN_TAG)
@@ -18,19 +17,15 @@ PORT_BUFFER := BUFx4_ASAP7_75t_$(VT_MAIN_TAG)
 LANE_WIDTH ?= 63.072
 LANE_HEIGHT ?=
 LANE_NOTCH_WIDTH ?= 21.06
-LANE_NOTCH_HEIGHT ?= 31.05
+LANE_NOTCH_HEIGHT ?= 43.2
 LANE_UTIL ?= 0.54
 TOP_UTIL ?= 0.52
-PLACE_GROWTH_hcmp_lane ?= 1.0
-PLACE_GROWTH_hcmp ?= 1.25
 PLACE_GROWTH ?= $(PLACE_GROWTH_$(LEVEL))
 TOP_CHANNEL ?= 2.0
 LANE_M5_PITCH ?= 5.4
 LANE_M6_PITCH ?= 5.4
 TOP_M7_PITCH ?= 10.8
 PLACE_DENSITY ?= 0.65
-PLACE_REPAIR_TIMING_hcmp_lane ?= 0
-PLACE_REPAIR_TIMING_hcmp ?= 1
 PLACE_REPAIR_TIMING ?= $(PLACE_REPAIR_TIMING_$(LEVEL))
 MIN_LAYER := M2
 # The lane routes its signals on M2 to M5 and keeps M6 for its straps, so the top can run its
@@ -68,12 +63,12 @@ FLOORPLAN_SCRIPT := $(FLOORPLAN_SCRIPT_$(LEVEL))
 FLOORPLAN_SETTINGS = $(LEVEL) $(TOP) $(PIXELS) $(LANE_WIDTH) $(LANE_HEIGHT) $(LANE_NOTCH_WIDTH) $(LANE_NOTCH_HEIGHT) \
   $(LANE_UTIL) $(TOP_UTIL) $(PLACE_GROWTH) $(TOP_CHANNEL) $(TAP_CELL) $(LANE_PIXEL_PATTERN) $(LANE_TRANSPOSE_PATTERN) \
   $(LANE_CLOCK_PATTERN) $(TOP_CENTRAL_PATTERNS) $(shell openroad -version)
-FLOORPLAN_INPUTS = $(wildcard $(BUILD)/2_scan.odb $(BUILD)/1_synth.v) flow/place.mk flow/floorplan/$(FLOORPLAN_SCRIPT).tcl \
+FLOORPLAN_INPUTS = $(wildcard $(BUILD)/2_scan.odb $(BUILD)/1_synth.v) flow/place.mk $(LEVEL_SETTINGS) flow/floorplan/$(FLOORPLAN_SCRIPT).tcl \
   flow/floorplan/query.tcl flow/floorplan/read_netlist.tcl flow/floorplan/read_libs.tcl $(BLOCK_LEFS)
 PDN_SETTINGS = $(LEVEL) $(LANE_M5_PITCH) $(LANE_M6_PITCH) $(TOP_M7_PITCH) $(shell openroad -version)
-PDN_INPUTS = $(BUILD)/3_floorplan.odb flow/place.mk flow/pdn/$(FLOORPLAN_SCRIPT).tcl flow/floorplan/query.tcl
+PDN_INPUTS = $(BUILD)/3_floorplan.odb flow/place.mk $(LEVEL_SETTINGS) flow/pdn/$(FLOORPLAN_SCRIPT).tcl flow/floorplan/query.tcl
 PLACE_SETTINGS = $(LEVEL) $(PLACE_DENSITY) $(PLACE_REPAIR_TIMING) $(PORT_BUFFER) $(MAX_LAYER) $(THREADS) $(shell openroad -version)
-PLACE_INPUTS = $(BUILD)/4_pdn.odb flow/place.mk $(wildcard flow/place/*.tcl) flow/floorplan/query.tcl \
+PLACE_INPUTS = $(BUILD)/4_pdn.odb flow/place.mk $(LEVEL_SETTINGS) $(wildcard flow/place/*.tcl) flow/floorplan/query.tcl \
   $(BLOCK_LIBS) $(foreach mode,$(PLACE_MODES),$(call place_sdc,$(mode)))
 
 .PHONY: floorplan pdn place

@@ -1,6 +1,6 @@
 # Clock trees, routing and the final stage
 
-STAGES += cts route finish
+STAGES += cts route eco finish
 
 # Clock tree settings
 # The first flavour's buffers were about 30 ps slower over the lane's six levels, so the tree takes
@@ -12,68 +12,29 @@ CTS_CLUSTER_SIZE ?= 16
 CTS_CLUSTER_DIAMETER ?= 20
 MEMORY_CLOCK_PINS := wclk rclk clk
 
-# Top trunks
-# The trunk buffers stand in the south strip's rows under the lanes' clock pins. The top's own tree
-# is delayed at its root until it arrives within MATCH_TOLERANCE ps of the lanes' flops.
-TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
-TRUNK_Y ?= 8.1
-DELAY_BUFFER ?= BUFx4_ASAP7_75t_SL
-MATCH_TOLERANCE ?= 15
-MATCH_OFFSET ?= 25
-# A top clock gate with more flops than this is copied, one copy for each group of flops.
-GATE_FLOPS ?= 16
-
-# Repair margins, in ps
-# Flat timing reads hold inside a lane a few ps worse than the lane alone, so hold keeps 15 ps.
-# At the top, every direct scan connection (clock to QN of 32 ps at FF) misses a 15 ps margin as soon
-# as its two flops' clocks differ a little, and 4,313 hold buffers went into the south strip.
-SETUP_MARGIN ?= 20
-HOLD_MARGIN_hcmp_lane := 15
-HOLD_MARGIN_hcmp := 5
+# Level settings
+# Each level's own settings lie in flow/levels/LEVEL.mk, which only that level's stages hash, so that
+# tuning the top leaves the lane's results standing. A level's variable is the setting's name with
+# the level's name appended.
+TRUNK_BUFFER ?= $(TRUNK_BUFFER_$(LEVEL))
+TRUNK_Y ?= $(TRUNK_Y_$(LEVEL))
+DELAY_BUFFER ?= $(DELAY_BUFFER_$(LEVEL))
+MATCH_TOLERANCE ?= $(MATCH_TOLERANCE_$(LEVEL))
+MATCH_OFFSET ?= $(MATCH_OFFSET_$(LEVEL))
+GATE_FLOPS ?= $(GATE_FLOPS_$(LEVEL))
+SETUP_MARGIN ?= $(SETUP_MARGIN_$(LEVEL))
 HOLD_MARGIN ?= $(HOLD_MARGIN_$(LEVEL))
-HOLD_BUFFER_PERCENT ?= 20
-# The long mode is left to the short mode's margin. Repaired on its own, it put hold buffers on the
-# pixel inputs that the long mode's 520 ps allow and the short mode's 310 ps don't (-44 ps).
-HOLD_MODES_hcmp_lane := shift
-HOLD_MODES_hcmp := short shift
+HOLD_BUFFER_PERCENT ?= $(HOLD_BUFFER_PERCENT_$(LEVEL))
 HOLD_MODES := $(HOLD_MODES_$(LEVEL))
-
-# Corners of each session
-# The lane loads both corners in every session. The top's TDC clock is generated inside it, behind
-# its switch, and with both corners loaded its latency mixes them, which showed hold misses at the
-# fast corner that sign-off, one corner at a time, does not see. The top's main sessions therefore
-# load the slow corner alone and repair setup, and its hold sessions the fast corner alone.
-MAIN_CORNERS_hcmp := slow
-HOLD_CORNERS_hcmp := fast
 MAIN_CORNERS := $(MAIN_CORNERS_$(LEVEL))
 HOLD_CORNERS := $(HOLD_CORNERS_$(LEVEL))
-
-# Routing and finishing settings
-# The top's crossings of the staging memories' columns run on M6 alone, and with 0.25 on every layer
-# its global route ended at 13,433 overflow after three rounds (0.10 on M5 to M7: 322 after thirty).
-ROUTE_LAYER_ADJUSTMENT_hcmp_lane := 0.25
-ROUTE_LAYER_ADJUSTMENT_hcmp := M2-M4 0.25 M5-M7 0.0
 ROUTE_LAYER_ADJUSTMENT ?= $(ROUTE_LAYER_ADJUSTMENT_$(LEVEL))
-# With no adjustment on M5 to M7 the top's global route ends at 137 overflow after thirty rounds, at
-# the staging memories of lanes 2 and 3, and the top lets detailed routing resolve it.
-GROUTE_ALLOW_CONGESTION_hcmp_lane := 0
-GROUTE_ALLOW_CONGESTION_hcmp := 1
 GROUTE_ALLOW_CONGESTION ?= $(GROUTE_ALLOW_CONGESTION_$(LEVEL))
-# On that congested route, design repair on the incremental route had not finished its first round
-# after 25 minutes, so the top routes on without repair at global route and without the hold
-# sessions there; its hold was repaired after the tree.
-GROUTE_REPAIR_hcmp_lane := 1
-GROUTE_REPAIR_hcmp := 0
 GROUTE_REPAIR ?= $(GROUTE_REPAIR_$(LEVEL))
-GROUTE_HOLD_MODES_hcmp_lane := $(HOLD_MODES_hcmp_lane)
-GROUTE_HOLD_MODES_hcmp :=
 GROUTE_HOLD_MODES := $(GROUTE_HOLD_MODES_$(LEVEL))
-# The top's detailed routing starts from a congested global route: its first pass left 14,911
-# markers, 3,279 after one round and 441 after twelve at about five minutes a round. It stops after
-# three rounds so that the pass fits a session, and its markers are left for sign-off to count.
-DRT_END_ITERATION_hcmp_lane := 64
-DRT_END_ITERATION_hcmp := 3
 DRT_END_ITERATION ?= $(DRT_END_ITERATION_$(LEVEL))
+
+# Filling and streaming
 # The filler placer needs fillers of every flavour's implant. Decaps are left out, because added
 # after routing they can break the spacing to the wires.
 FILL_CELLS := $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)) FILLER_ASAP7_75t_$(call vt_tag,$(vt)))
@@ -115,26 +76,30 @@ CTS_SCRIPT := $(CTS_SCRIPT_$(LEVEL))
 CTS_LEVEL_SETTINGS_hcmp = $(TRUNK_BUFFER) $(TRUNK_Y) $(DELAY_BUFFER) $(MATCH_TOLERANCE) $(MATCH_OFFSET) $(GATE_FLOPS) $(MAIN_CORNERS) $(HOLD_CORNERS)
 CTS_SETTINGS = $(LEVEL) $(CTS_LEVEL_SETTINGS_$(LEVEL)) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) \
   $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_MODES) $(THREADS) $(shell openroad -version)
-CTS_INPUTS = $(BUILD)/5_place.odb flow/route.mk flow/cts/$(CTS_SCRIPT).tcl flow/cts/tree.tcl flow/cts/corners.tcl \
+CTS_INPUTS = $(BUILD)/5_place.odb flow/route.mk $(LEVEL_SETTINGS) flow/cts/$(CTS_SCRIPT).tcl flow/cts/tree.tcl flow/cts/corners.tcl \
   flow/cts/hold.tcl flow/floorplan/query.tcl $(FLOW_LIBS) \
   $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(LANE_LATENCY_FILE) $(wildcard constraints/$(LEVEL)/*.sdc)
 GROUTE_SETTINGS = $(LEVEL) $(ROUTE_LAYER_ADJUSTMENT) $(GROUTE_ALLOW_CONGESTION) $(GROUTE_REPAIR) $(GROUTE_HOLD_MODES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_MODES) $(THREADS) $(shell openroad -version)
-GROUTE_INPUTS = $(BUILD)/6_1_cts.odb flow/route.mk flow/route/groute.tcl flow/cts/hold.tcl flow/cts/corners.tcl
+GROUTE_INPUTS = $(BUILD)/6_1_cts.odb flow/route.mk $(LEVEL_SETTINGS) flow/route/groute.tcl flow/cts/hold.tcl flow/cts/corners.tcl
 DROUTE_SETTINGS = $(LEVEL) $(DRT_END_ITERATION) $(THREADS) $(shell openroad -version)
-DROUTE_INPUTS = $(BUILD)/6_2_groute.odb flow/route.mk flow/route/droute.tcl
+DROUTE_INPUTS = $(BUILD)/6_2_groute.odb flow/route.mk $(LEVEL_SETTINGS) flow/route/droute.tcl
+ECO_SETTINGS = $(LEVEL) $(MAIN_CORNERS) $(DRT_END_ITERATION) $(THREADS) $(shell openroad -version)
+ECO_INPUTS = $(BUILD)/6_3_route.odb flow/route.mk $(LEVEL_SETTINGS) flow/route/eco.tcl flow/cts/corners.tcl $(FLOW_LIBS) \
+  $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(wildcard constraints/$(LEVEL)/*.sdc)
 FINISH_SETTINGS = $(LEVEL) $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(THREADS) $(shell openroad -version)
-FINISH_INPUTS = $(BUILD)/6_3_route.odb flow/route.mk $(wildcard flow/finish/*.tcl) $(CELL_GDS) $(GDS_LAYER_TECH)
+FINISH_INPUTS = $(BUILD)/6_4_eco.odb flow/route.mk $(LEVEL_SETTINGS) $(wildcard flow/finish/*.tcl) $(CELL_GDS) $(GDS_LAYER_TECH)
 
 # Run an OpenROAD script of a stage, pinned to THREADS cores when CORES names them
 # Use: $(call stage_run,LOG,SETTINGS,SCRIPT)
 PIN_CORES = $(if $(CORES),taskset -c $(CORES))
 stage_run = $(call run_logged,$(1),env $(2) $(PIN_CORES) $(OPENROAD_RUN) $(3))
 
-.PHONY: cts route groute finish lane-final-views
+.PHONY: cts route groute eco finish lane-final-views
 
 cts: $(BUILD)/6_1_cts.odb
 groute: $(BUILD)/6_2_groute.odb
 route: $(BUILD)/6_3_route.odb
+eco: $(BUILD)/6_4_eco.odb
 finish: $(BUILD)/6_final.odb
 
 $(BUILD)/stamps/6_1_cts.sha: FORCE | $(BUILD)/5_place.odb $(FLOW_LIBS)
@@ -168,7 +133,17 @@ $(BUILD)/6_3_route.odb: $(BUILD)/stamps/6_3_route.sha
 	$(call stage_run,$(BUILD)/logs/6_3_route.log,STAGE=route,flow/route/droute.tcl) && \
 	echo "== route $(LEVEL): done in $$(( $$(date +%s) - start )) s"
 
-$(BUILD)/stamps/6_final.sha: FORCE | $(BUILD)/6_3_route.odb
+$(BUILD)/stamps/6_4_eco.sha: FORCE | $(BUILD)/6_3_route.odb
+	@$(call stamp,$@,$(ECO_SETTINGS),$(ECO_INPUTS))
+
+# Repair slew and capacitance from the extracted routes, and route the changed nets again
+$(BUILD)/6_4_eco.odb: $(BUILD)/stamps/6_4_eco.sha
+	@echo "== eco $(LEVEL): start"
+	@start=$$(date +%s); \
+	$(call stage_run,$(BUILD)/logs/6_4_eco.log,STAGE=eco FLOW_CORNERS='$(MAIN_CORNERS)',flow/route/eco.tcl) && \
+	echo "== eco $(LEVEL): done in $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/stamps/6_final.sha: FORCE | $(BUILD)/6_4_eco.odb
 	@$(call stamp,$@,$(FINISH_SETTINGS),$(FINISH_INPUTS))
 
 # Fill, stream the GDS, and report timing from extracted parasitics, one session a mode

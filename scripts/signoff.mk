@@ -46,7 +46,8 @@ tally = passed=$$(cat $(4) | grep -c '^PASS '); \
 mode_files = tclsh scripts/flowcheck/modes.tcl signoff/$(1).toml | awk -v mode=$(2) '$$1 == mode {$$1 = ""; print}'
 
 # Clock insertion and skew
-# Each functional mode names the clock pin that feeds the domain behind the nine switches.
+# The modes run side by side, each with its corners one after another. Each functional mode names
+# the clock pin that feeds the domain behind the nine switches.
 CLOCK_CHECK_DIR ?= $(BUILD)/checks/clock
 CLOCK_CHECK_MODES ?= short:clk_tdc_a long:clk_tdc_b
 CLOCK_CHECK_CLOCK ?= clk_tdc
@@ -71,11 +72,14 @@ clock-check:
 	      $(LEVEL_INPUTS_$(LEVEL)) LIBERTY_WORK=$(CLOCK_CHECK_DIR)/liberty REPORT_DIR=$(CLOCK_CHECK_DIR) \
 	      CLOCK_CHECK_CLOCK=$(CLOCK_CHECK_CLOCK) CLOCK_SOURCE=$${entry#*:} INSERTION_MAX_PS=$(INSERTION_MAX_PS) \
 	      SKEW_MAX_PS=$(SKEW_MAX_PS),scripts/clock_check/clock_check.tcl); \
-	  done; \
+	  done & \
 	done; \
+	wait; \
 	$(call tally,clock-check $(LEVEL),$$start,$(CLOCK_CHECK_DIR),$(CLOCK_CHECK_DIR)/*.log)
 
 # Flat timing of the top with its eight lanes
+# The modes run side by side, each with its corners one after another, in sessions of about five
+# minutes and a few GB each.
 FLAT_TIMING_DIR ?= build/hcmp/checks/flat
 FLAT_TIMING_MODES ?= short long shift
 
@@ -93,8 +97,9 @@ flat-timing:
 	    fi; \
 	    $(call sta_session,$$log,CHECK=flat-timing MODE=$$mode CORNER=$$corner MODE_SDC="$$files" \
 	      $(LEVEL_INPUTS_hcmp) LIBERTY_WORK=$(FLAT_TIMING_DIR)/liberty REPORT_DIR=$(FLAT_TIMING_DIR),scripts/flat_timing/flat_timing.tcl); \
-	  done; \
+	  done & \
 	done; \
+	wait; \
 	$(call tally,flat-timing,$$start,$(FLAT_TIMING_DIR),$(FLAT_TIMING_DIR)/*.log)
 
 # Implementation targets on the final database
@@ -164,23 +169,23 @@ signoff:
 	@$(call signoff_step,build-hcmp_lane,,$(SIGNOFF_MAKE) LEVEL=hcmp_lane finish $(LANE_VIEW_TARGETS))
 	@$(call signoff_step,build-hcmp,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp finish)
 
-# Judge both levels, the lane first
-	@$(call signoff_step,signoff-hcmp_lane,build-hcmp_lane,$(call signoff_level,hcmp_lane))
-	@$(call signoff_step,signoff-hcmp,build-hcmp,$(call signoff_level,hcmp))
-
-# Simulate the final netlists: scan shift at each level and flat, reset, and the clock switch
-	@$(call signoff_step,scan-sim-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane scan-sim $(SIGNOFF_SCAN_NETLISTS))
-	@$(call signoff_step,scan-sim-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp scan-sim $(SIGNOFF_SCAN_NETLISTS))
-	@$(call signoff_step,scan-sim-flat,build-hcmp,$(SIGNOFF_MAKE) LEVEL=flat scan-sim $(SIGNOFF_SCAN_NETLISTS))
-	@$(call signoff_step,xcheck,build-hcmp,$(SIGNOFF_MAKE) xcheck $(SIGNOFF_NETLISTS))
-	@$(call signoff_step,switch-sim,build-hcmp,$(SIGNOFF_MAKE) switch-sim $(SIGNOFF_NETLISTS))
-
-# Run the project's own checks on the final layouts
-	@$(call signoff_step,clock-check-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane clock-check)
-	@$(call signoff_step,clock-check-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp clock-check)
-	@$(call signoff_step,flat-timing,build-hcmp,$(SIGNOFF_MAKE) flat-timing)
-	@$(call signoff_step,final-targets-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane final-targets)
-	@$(call signoff_step,final-targets-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp final-targets)
+# Judge and check the final layouts in three groups side by side
+# The sign-off runs (the lane first), the simulations of the final netlists (scan shift at each level
+# and flat, reset, and the clock switch) and the project's own checks need only the builds. The flat
+# scan shift simulation takes about an hour, the top's sign-off run about 25 minutes.
+	@{ $(call signoff_step,signoff-hcmp_lane,build-hcmp_lane,$(call signoff_level,hcmp_lane)); \
+	  $(call signoff_step,signoff-hcmp,build-hcmp,$(call signoff_level,hcmp)); } & \
+	{ $(call signoff_step,scan-sim-flat,build-hcmp,$(SIGNOFF_MAKE) LEVEL=flat scan-sim $(SIGNOFF_SCAN_NETLISTS)); } & \
+	{ $(call signoff_step,scan-sim-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane scan-sim $(SIGNOFF_SCAN_NETLISTS)); \
+	  $(call signoff_step,scan-sim-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp scan-sim $(SIGNOFF_SCAN_NETLISTS)); \
+	  $(call signoff_step,xcheck,build-hcmp,$(SIGNOFF_MAKE) xcheck $(SIGNOFF_NETLISTS)); \
+	  $(call signoff_step,switch-sim,build-hcmp,$(SIGNOFF_MAKE) switch-sim $(SIGNOFF_NETLISTS)); \
+	  $(call signoff_step,clock-check-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane clock-check); \
+	  $(call signoff_step,clock-check-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp clock-check); \
+	  $(call signoff_step,flat-timing,build-hcmp,$(SIGNOFF_MAKE) flat-timing); \
+	  $(call signoff_step,final-targets-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane final-targets); \
+	  $(call signoff_step,final-targets-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp final-targets); } & \
+	wait
 
 # Sum up
 	@steps=$(SIGNOFF_LOG_DIR)/steps.txt; \

@@ -58,9 +58,17 @@ lib = { slow = "$lane_views/hcmp_lane_SS.lib", typical = "$lane_views/hcmp_lane_
 [[crossing]]
 scheme = "reset"
 from = ["tdc_rst_n", "rd_rst_n", "hresetn"]
-to = ["u_tdc_reset.*", "u_rd_reset.*", "u_bus_reset.*", "u_cfg_sync.u_tdc_reset.*", "u_cfg_sync.u_bus_reset.*", "u_queue.u_write_reset.*", "u_queue.u_read_reset.*", "u_clock.u_switch_reset.*"]
+to = ["u_tdc_reset.*", "u_rd_reset.*", "u_cfg_sync.u_tdc_reset.*", "u_cfg_sync.u_bus_reset.*", "u_queue.u_write_reset.*", "u_queue.u_read_reset.*", "u_clock.u_switch_reset.*"]
 modes = ["short", "long"]
 reason = "each raw reset is asserted at once and released after two flops on the clock that it clears; both sides of the settings handshake and of the output FIFO take both of their resets"
+
+# Bus reset into the slave
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.*"]
+modes = ["short", "long"]
+reason = "AHB releases hresetn on an hclk edge, and the slave takes it as a synchronous reset so that a transfer in the first cycle after it is answered; while idle the slave's next state is its reset state, so a release off the edge changes nothing"
 
 # TDC reset into the lanes
 [[crossing]]
@@ -111,6 +119,12 @@ reason = "Gray-coded pointers, one bit changing per word, each bit through two f
 scheme = "qualified"
 from = ["u_queue.memory*"]
 reason = "a word is read only once the synchronized write pointer shows it, and is written again only after the synchronized read pointer has passed it"
+
+# AHB inputs that the slave ignores
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "htrans[0]"]
+reason = "the slave takes word transfers alone, so the byte address is unused; it ignores the burst type and protection, and answers NONSEQ and SEQ transfers alike, so htrans[0] is never read"
 
 # Scan is stitched after synthesis
 [[inserted]]

@@ -60,6 +60,10 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >>
 
 # Repair setup, then hold
 set start [clock seconds]
+# Nets of high fanout read far less slew from placement than once routed: in lane run 7 two nets of
+# 92 and 65 pins read 139 to 164 ps here and 320 to 353 ps extracted, against a limit of 320 ps. The
+# repair therefore splits every net of more than 64 sinks.
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \

@@ -2,8 +2,8 @@
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
-puts "== finish $level: reading $build/6_3_route.odb"
-read_db $build/6_3_route.odb
+puts "== finish $level: reading $build/6_4_eco.odb"
+read_db $build/6_4_eco.odb
 set block [ord::get_db_block]
 
 # Fill every row

@@ -6,8 +6,8 @@ source flow/floorplan/query.tcl
 # Size the core
 # The width is fixed by the top's row of lanes. The notch in the south-west corner holds the lane's
 # staging memory at the top, so it is taken out of the core before the height is found from the
-# utilization target. PLACE_GROWTH stands for the taps, port buffers and repair buffers that the
-# flow adds to the synthesized cells.
+# utilization target. PLACE_GROWTH stands for the taps, port buffers, clock tree, repair and hold
+# buffers that the flow adds to the synthesized cells, so that the routed lane meets the target.
 set site_width 0.054
 set row_height 0.27
 set inset_x [expr {4 * $site_width}]

@@ -69,27 +69,39 @@ set lane_pitch [expr {ceil(($lane_width + $::env(TOP_CHANNEL)) / $grid_x) * $gri
 set channel [expr {$lane_pitch - $lane_width}]
 set margin [expr {4 * $grid_x}]
 set die_width [expr {2 * $margin + ($lane_count - 1) * $lane_pitch + $lane_width}]
+# The core's west and east edges are those of the outer lanes. With the core 0.216 um inside the
+# die, pdngen left an M6 channel between the core's edge and lane 0's staging memory that it could
+# not repair (PDN-0179).
+set inset_x $margin
 set core_width [expr {$die_width - 2 * $inset_x}]
 
 # South strip and north strip
-# Each memory stands upright on the core's bottom edge, on the M4 track grid, and the lanes sit at
-# least high enough that it clears its notch by a row. The north strip holds the pixel port
-# buffers in six rows, two of which go to the tap halo above the lanes. If the own area is still
-# short of the utilization target, the lanes move up, since the south strip holds nearly all the
-# top's own cells.
+# Each memory stands upright in its lane's notch, wholly above the south strip, so that the strip's
+# wires pass under the memories on every layer. The north strip holds the pixel port buffers in six
+# rows, two of which go to the tap halo above the lanes. The south strip holds nearly all the top's
+# own cells: it is as high as the utilization target asks, but no lower than TOP_STRIP_MIN, which
+# its crossings of the memories' columns need (up to 615 nets at one column in top run 12, on M2,
+# M4 and M6).
 set core_bottom $inset_y
-set memory_y [expr {ceil($core_bottom / 0.048) * 0.048}]
-set memory_top [expr {$memory_y + $memory_height}]
-set lane_y [expr {$core_bottom + ceil(($memory_top + $row_height - $notch_height - $core_bottom) / $row_height) * $row_height}]
 set north_rows 6
 set north_strip [expr {$north_rows * $row_height}]
 set own_needed [expr {($own_cells * $::env(PLACE_GROWTH) + $staging_area) / $::env(TOP_UTIL)}]
-set own_area [expr {$core_width * ($lane_y - $core_bottom + $lane_height + $north_strip) - $lane_count * $lane_area}]
-set raise_rows [expr {max(0, int(ceil(($own_needed - $own_area) / $core_width / $row_height)))}]
-set lane_y [expr {$lane_y + $raise_rows * $row_height}]
+set fixed_area [expr {$core_width * ($lane_height + $north_strip) - $lane_count * $lane_area}]
+set strip_rows [expr {int(ceil(($own_needed - $fixed_area) / $core_width / $row_height))}]
+set strip_min_rows [expr {int(ceil($::env(TOP_STRIP_MIN) / $row_height))}]
+puts [format "== floorplan %s: the utilization target asks for a south strip of %d rows, TOP_STRIP_MIN for %d" \
+  $level $strip_rows $strip_min_rows]
+set strip_rows [expr {max($strip_rows, $strip_min_rows)}]
+set lane_y [expr {$core_bottom + $strip_rows * $row_height}]
+set memory_y [expr {ceil(($lane_y + 2 * $row_height) / 0.048) * 0.048}]
+set memory_top [expr {$memory_y + $memory_height}]
+if {$memory_top + $row_height > $lane_y + $notch_height} {
+  error [format "the staging memory (%.3f um) does not fit the lane's notch (%.3f um) above the strip" \
+    $memory_height $notch_height]
+}
 set die_height [expr {$lane_y + $lane_height + $north_strip + $inset_y}]
-puts [format "== floorplan %s: lanes at y = %.3f um, %d rows above the memories' need, north strip %d rows" \
-  $level $lane_y $raise_rows $north_rows]
+puts [format "== floorplan %s: lanes at y = %.3f um, a south strip of %d rows, north strip %d rows" \
+  $level $lane_y $strip_rows $north_rows]
 
 initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $inset_x $inset_y [expr {$die_width - $inset_x}] [expr {$die_height - $inset_y}]]
@@ -117,8 +129,8 @@ dict for {index inst} $staging {
   place_macro -macro_name [$inst getName] -location [list $x $memory_y] -orientation MY -allow_overlap
   $inst setPlacementStatus FIRM
 }
-puts [format "== floorplan %s: %d staging memories in the notches, %.3f um clear of the notch top and %.3f um of the notch side" \
-  $level [dict size $staging] [expr {$lane_y + $notch_height - $memory_top}] [expr {$notch_width - $memory_width}]]
+puts [format "== floorplan %s: %d staging memories in the notches, %.3f um above the strip, %.3f um clear of the notch top and %.3f um of the notch side" \
+  $level [dict size $staging] [expr {$memory_y - $lane_y}] [expr {$lane_y + $notch_height - $memory_top}] [expr {$notch_width - $memory_width}]]
 
 # Keep the channels and the end margins plain
 for {set index 0} {$index <= $lane_count} {incr index} {

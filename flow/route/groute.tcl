@@ -34,8 +34,15 @@ set start [clock seconds]
 if {!$::env(GROUTE_REPAIR)} {
   puts "== groute $level: no repair at global route (GROUTE_REPAIR = 0)"
 } else {
+# The global route's wires understate slew on nets of high fanout: in lane run 7 two nets of 92 and
+# 65 pins read 229 to 248 ps here and 320 to 353 ps once extracted from the routes, against a limit
+# of 320 ps. A level may ask for a wider slew margin (GROUTE_SLEW_MARGIN, in percent, 10 unless
+# set): the top takes 30%. At the lane, design repair with that margin ran for more than ten minutes
+# on one core, so the lane splits its nets of more than 64 sinks after the tree instead.
+set slew_margin [expr {[info exists ::env(GROUTE_SLEW_MARGIN)] && $::env(GROUTE_SLEW_MARGIN) ne "" ? \
+  $::env(GROUTE_SLEW_MARGIN) : 10}]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 # With the slow corner alone, hold is left to the hold sessions at the fast corner.
 if {"fast" in $flow_corners} {

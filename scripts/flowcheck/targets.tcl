@@ -5,15 +5,16 @@ source scripts/flowcheck/common.tcl
 # Targets by level
 # Chains are counted on each clock tree, which is named by the source clock that reaches its root.
 set targets {
-  hcmp_lane {utilization 54.0 chains {tdc 4} clocks {clk_tdc_a clk_tdc_b scan_clk}}
+  hcmp_lane {utilization 54.0 placed 49.5 chains {tdc 4} clocks {clk_tdc_a clk_tdc_b scan_clk}}
   hcmp {utilization 52.0 placed 49.0 channel 10.0 chains {tdc 2 clk_rd 1 hclk 1} clocks {clk_tdc_a clk_tdc_b clk_rd hclk scan_clk}}
 }
 
 # Stage of the database
-# The placed database is held within two points of its utilization target, which leaves room for
-# the tree and repair buffers. The final database must be within one point, and is also held to the
-# share of SLVT cells. The top is sized for its final database, since its tree stage adds about 15%
-# of cell area (clock gate copies, delay and hold buffers), so its placed goal lies lower.
+# The placed database is held within two points of its placed goal, which leaves room for the tree
+# and repair buffers. The final database must be within one point of the utilization target, and is
+# also held to the share of SLVT cells. Both levels are sized for their final databases: the top's
+# tree stage adds about 15% of cell area (clock gate copies, delay and hold buffers), and the lane's
+# tree, repair and hold buffers added 14% in lane run 6, so the placed goals lie lower.
 set stage [expr {[info exists ::env(TARGETS_STAGE)] ? $::env(TARGETS_STAGE) : "placed"}]
 set tolerance [dict get {placed 2.0 final 1.0} $stage]
 set check [dict get {placed flow-targets final final-targets} $stage]

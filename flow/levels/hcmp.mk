@@ -1,0 +1,68 @@
+# Top flow settings
+# Only the top's stages hash this file.
+
+# Placement
+# The top is sized for its routed database: its clock tree stage adds clock gate copies, delay and
+# hold buffers, about 15% of its cell area. Sized for placement (1.06), its south strip overflowed
+# global routing (834 in the placement estimate) and ended at 54.7% after the tree; with 1.25 the
+# tree stage ended at 51.3%.
+PLACE_GROWTH_hcmp := 1.25
+PLACE_REPAIR_TIMING_hcmp := 1
+
+# Top trunks
+# The trunk buffers stand in the south strip's rows under the lanes' clock pins. The top's own tree
+# is delayed at its root until it arrives within MATCH_TOLERANCE ps of the lanes' flops, less
+# MATCH_OFFSET.
+TRUNK_BUFFER_hcmp := BUFx16f_ASAP7_75t_SL
+TRUNK_Y_hcmp := 8.1
+DELAY_BUFFER_hcmp := BUFx4_ASAP7_75t_SL
+MATCH_TOLERANCE_hcmp := 15
+MATCH_OFFSET_hcmp := 25
+# A top clock gate with more flops than this is copied, one copy for each group of flops.
+GATE_FLOPS_hcmp := 16
+
+# Repair margins, in ps
+# Every direct scan connection (clock to QN of 32 ps at FF) misses a 15 ps hold margin as soon as its
+# two flops' clocks differ a little, and 4,313 hold buffers went into the south strip.
+SETUP_MARGIN_hcmp := 20
+HOLD_MARGIN_hcmp := 5
+HOLD_BUFFER_PERCENT_hcmp := 20
+HOLD_MODES_hcmp := short shift
+
+# Corners of each session
+# The top's TDC clock is generated inside it, behind its switch, and with both corners loaded its
+# latency mixes them, which showed hold misses at the fast corner that sign-off, one corner at a
+# time, does not see. The top's main sessions therefore load the slow corner alone and repair setup,
+# and its hold sessions the fast corner alone.
+MAIN_CORNERS_hcmp := slow
+HOLD_CORNERS_hcmp := fast
+
+# Routing
+# With the staging memories' lower parts in the south strip (top run 12), the strip's crossings of
+# their columns ran on M6 alone: global routing ended at 124 overflow, design repair on that
+# congested incremental route had not finished its first round after 25 minutes, and three rounds of
+# detailed routing left 768 markers. With the memories in the notches above the strip, the
+# placement's estimate fell from 163 to 26 overflow, and with the higher south strip to none (see
+# TOP_STRIP_MIN), so the top's global route must end without overflow again, repairs at global route
+# with its hold sessions, and routes to the end. Where congestion is allowed, the hold sessions route
+# in three rounds alone, which left congestion that stopped their incremental route (GRT-0232).
+ROUTE_LAYER_ADJUSTMENT_hcmp := M2-M4 0.25 M5-M7 0.0
+GROUTE_ALLOW_CONGESTION_hcmp := 0
+GROUTE_REPAIR_hcmp := 1
+# Design repair at global route keeps 30% of slew in hand (see flow/route/groute.tcl).
+GROUTE_SLEW_MARGIN_hcmp := 30
+export GROUTE_SLEW_MARGIN = $(GROUTE_SLEW_MARGIN_$(LEVEL))
+GROUTE_HOLD_MODES_hcmp := $(HOLD_MODES_hcmp)
+DRT_END_ITERATION_hcmp := 64
+
+# South strip
+# The lowest south strip, in um, whatever the utilization target asks. At the target (52% of the
+# top's own area) the strip is 42 rows (11.34 um) high, and up to 764 nets cross one column of it
+# (x = 220 um in the placement's net boxes), against about 560 horizontal tracks on M2, M4 and M6
+# after the layer adjustments. Its global route began with 12,115 overflow and ended at 57 only by
+# detours over the lanes on M6 and M7, which put setup at -758 ps and hold at -682 ps before repair.
+# At 16.2 um the route needed 14 rounds to end without overflow (setup -112.5 ps before repair,
+# -1.6 ps after), and at 19.44 um four rounds (-40.0 ps, +14.7 ps after repair).
+TOP_STRIP_MIN_hcmp := 16.2
+TOP_STRIP_MIN ?= $(TOP_STRIP_MIN_hcmp)
+export TOP_STRIP_MIN
