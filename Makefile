@@ -62,11 +62,21 @@ FORCE:
 -include flow/*.mk
 -include scripts/*.mk
 
+# Run the make of another level
+# A make exports its own level's values of the settings that follow the level, and a make reads a
+# setting from its environment before its own default. A make that runs another level's make takes
+# them out of the environment first, so that the other level takes its own. Without this, make
+# signoff (run as the lane) built the top with the lane's placement growth and no trunk buffer.
+LEVEL_DEPENDENT := PLACE_GROWTH PLACE_REPAIR_TIMING TRUNK_BUFFER TRUNK_Y DELAY_BUFFER MATCH_TOLERANCE \
+  MATCH_OFFSET GATE_FLOPS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ROUTE_LAYER_ADJUSTMENT \
+  GROUTE_ALLOW_CONGESTION GROUTE_REPAIR DRT_END_ITERATION
+LEVEL_MAKE = env $(addprefix -u ,$(LEVEL_DEPENDENT)) $(MAKE) --no-print-directory
+
 .DEFAULT_GOAL := all
 
 # Build every stage of every level, the lane first
 all:
-	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) $(STAGES) &&) true
+	$(foreach level,$(LEVELS),$(LEVEL_MAKE) LEVEL=$(level) $(STAGES) &&) true
 
 clean:
 	rm -rf $(BUILD)

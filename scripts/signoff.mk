@@ -130,7 +130,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 LANE_VIEW_TARGETS ?= lane-final-views
 SIGNOFF_NETLISTS = TOP_NETLIST=$(call final_netlist,hcmp) LANE_NETLIST=$(call final_netlist,hcmp_lane)
 SIGNOFF_SCAN_NETLISTS = TOP_SCAN_NETLIST=$(call final_netlist,hcmp) LANE_SCAN_NETLIST=$(call final_netlist,hcmp_lane)
-SIGNOFF_MAKE = $(MAKE) --no-print-directory
+SIGNOFF_MAKE = $(LEVEL_MAKE)
 
 # Pass a sign-off run only on the verdict SIGNOFF PASS
 # SIGNOFF OPEN exits with 0 too, and leaves the design not signed off.
