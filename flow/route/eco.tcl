@@ -5,7 +5,7 @@
 # database and gives the driver of each net over its limit the SLVT flavour of its master, which has
 # the same outline and pins, so that no wire changes. It repeats while that removes violations, for
 # at most ECO_ROUNDS rounds (3), and reports what is left. A database without a violation passes
-# through unchanged.
+# through unchanged, as a copy of the routed database.
 #
 # Design repair with new buffers and an incremental detailed route was tried first: on lane run 7 it
 # placed 3 cells and took the wires off 6 nets, but the router then took up every net again and had
@@ -81,6 +81,7 @@ proc violating_drivers {file} {
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set count $before_count
 set swapped 0
+set swaps {}
 for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
   set changes 0
   dict for {name inst} [violating_drivers $reports/eco_before.rpt] {
@@ -94,6 +95,7 @@ for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
       continue
     }
     replace_cell $inst [lindex $cell 0]
+    lappend swaps [[sta::sta_to_db_inst $inst] getName] $faster
     puts "== eco $level: round $round, $name from $master to $faster"
     incr changes
   }
@@ -111,5 +113,19 @@ if {$count > 0} {
   puts "== eco $level: left for sign-off: see $reports/eco_after.rpt"
 }
 
-write_db $build/6_4_eco.odb
+# Write the routed database with the swaps
+# Extraction drops the router's patches (the small shapes that meet the minimum area) from the
+# database in memory, and a lane written from it failed the sign-off's routing rules with 6,463
+# Min_Area markers on M2. So the stage applies the swaps to a fresh copy of the routed database.
+if {[llength $swaps] == 0} {
+  file copy -force $build/6_3_route.odb $build/6_4_eco.odb
+} else {
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $build/6_3_route.odb
+  set routed_block [[$routed getChip] getBlock]
+  foreach {name master} $swaps {
+    [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+  }
+  odb::write_db $routed $build/6_4_eco.odb
+}
 puts "== eco $level: wrote $build/6_4_eco.odb"
