@@ -118,7 +118,9 @@ if {$count > 0} {
 # database in memory, and a lane written from it failed the sign-off's routing rules with 6,463
 # Min_Area markers on M2. So the stage applies the swaps to a fresh copy of the routed database.
 if {[llength $swaps] == 0} {
+  # The copy keeps the routed database's date, so it takes the present one for make.
   file copy -force $build/6_3_route.odb $build/6_4_eco.odb
+  file mtime $build/6_4_eco.odb [clock seconds]
 } else {
   set routed [odb::dbDatabase_create]
   odb::read_db $routed $build/6_3_route.odb
