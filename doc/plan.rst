@@ -138,7 +138,7 @@ The coder reads the staging memories through two read chains along the south str
 
 The staging memory (``fakeram_256x64``) is 16.72 um wide and 42.0 um high. A FinFET process allows a macro to be mirrored or turned by 180 degrees, never by 90, so the memory stands upright. Each lane therefore has a notch in its south-west corner, 21.06 um wide and 43.2 um high, in which its memory stands, mirrored so that its pins face east toward its staging write. The memory stands wholly above the south strip, so that the strip's wires pass under it on every layer; in top run 12, with the memory's lower part in the strip (a notch of 31.05 um), each memory's column blocked M1 to M4 across the strip and global routing overflowed (``runs/top_strip.rst``). The notch leaves a gap of 4.3 um beside the memory, in which its pins come down on M3 (the staging memory trial in ``runs/``).
 
-The south strip is 16.2 um high, above the 11.34 um that the top's utilization target gives: up to 764 nets cross one column of the strip, and at 11.34 um its global route resolved its overflow only by detours over the lanes that cost 760 ps of setup (``runs/top_strip.rst``). The top's own area is therefore larger than its target asks.
+The south strip is 16.2 um high, above the 10.53 um that the top's utilization target gives (11.34 um in the trials): up to 764 nets cross one column of the strip, and at 11.34 um its global route resolved its overflow only by detours over the lanes that cost 760 ps of setup (``runs/top_strip.rst``). The top's own area is therefore larger than its target asks.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -156,9 +156,9 @@ The south strip is 16.2 um high, above the 11.34 um that the top's utilization t
    * - Staging memories
      - 8 x 702 um2 = 5,618 um2
    * - Top's own area
-     - 19,340 um2 with a 16.2 um south strip; 16,814 um2 at 52% (an 11.34 um strip)
+     - 19,340 um2 with a 16.2 um south strip; 16,393 um2 with the 10.53 um strip that 52% gives
    * - Die
-     - 523.15 x 204.12 um (2.56 : 1), lanes at a pitch of 65.23 um with 2.16 um channels; 523.15 x 199.26 um (2.63 : 1) with the strip that 52% gives
+     - 523.15 x 204.12 um (2.56 : 1), lanes at a pitch of 65.23 um with 2.16 um channels; 523.15 x 198.45 um (2.64 : 1) with the strip that 52% gives
 
 The lanes' height follows from 54% after routing over the notched core: the lane is sized for its routed cells, which the tree, repair and hold buffers make 14% larger than its placed ones. The notch and the routed sizing made the lanes about 33 um taller than the plan's 152 um, and the strip that the top's wires need adds 5 um, so the die is 2.56 : 1.
 

@@ -168,6 +168,46 @@ Each row is one run that decided something. Up to placement, slack is at the slo
      - 124
      - 247 outside the stock classes, 761 router markers, 79 LVS shorts
      - 523.15 x 184.68 um, 20,679 cells, 51.4% of the top's own area
+   * - lane run 7 (``route_lane_routed.rst``)
+     - working copy between c3e3ede and 83a6d89
+     - lane
+     - sign-off
+     - +69.0 / +265.1 (flow's final report)
+     - 0
+     - +12.9
+     - 0
+     - 0 markers; sign-off failed ``electrical`` (45 pins up to 353 ps against 320 ps)
+     - 63.07 x 185.22 um, 54.1%
+   * - top trials t1 to t3 (``top_strip.rst``)
+     - working copy between c3e3ede and 83a6d89
+     - top
+     - global route
+     - t1 -758.4, t2 -112.5, t3 -40.0 at global route before repair; t2 -1.6 and t3 +14.7 after
+     - 
+     - t1 -681.8, t2 -32.6, t3 +17.6 at SS before repair
+     - t1 57 after 30 rounds (12,115 after the first), t2 and t3 0
+     - not run
+     - strip 11.34, 16.2 and 19.44 um; 49.3%, 42.7% and 39.2% placed
+   * - lane run 8 (``route_lane_routed.rst``)
+     - 83a6d89 and the ECO fixes after it
+     - lane
+     - sign-off
+     - +28.2 / +267.1 (flow's final report)
+     - 0
+     - +12.2
+     - 0
+     - 0 markers
+     - 63.07 x 185.22 um, 26,237 cells, 54.2%
+   * - top run 13 (``top_strip.rst``)
+     - 3f194c4
+     - top
+     - sign-off
+     - -99.2 / +132.1
+     - -13,370
+     - -4.1 at FF; output hold -100.9 in ``shift``
+     - 0
+     - 0 outside the stock classes, 0 router markers, LVS passed
+     - 523.15 x 204.12 um, 21,624 cells, 45.3% of the top's own area
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -220,3 +260,12 @@ Each row is one run that decided something. Up to placement, slack is at the slo
    * - ``make model`` (pipeline model)
      - 724fe0e
      - 9,930,170 states in 210 s, every property holds; four planted faults each give a counterexample
+   * - ``make signoff`` (lane run 8, top run 13)
+     - 3f194c4
+     - 10 of 14 steps passed in 114 min; failed: the top's sign-off run, its clock check, flat timing (109 passed, 8 failed) and its final-targets (utilization); lane SIGNOFF PASS with 28 checks, flat scan shift 72 of 72, clock-switch 6 of 6, four-state 16 of 16
+   * - ``signoff run signoff/hcmp_lane.toml --record`` on lane run 8
+     - 3f194c4
+     - SIGNOFF PASS, 27 checks, figures written to ``runs/signoff.csv``
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 4 cores
+     - 042c3cf
+     - 10 passed, 0 failed in 1,560 s

@@ -1,15 +1,15 @@
 name,figure,value
 hcmp_lane,bench_events_per_pixel_cycle,0.999
-hcmp_lane,cell_area_um2,3825.47
-hcmp_lane,core_area_um2,10401.4
-hcmp_lane,die_area_um2,10541.2
+hcmp_lane,cell_area_um2,3832.75
+hcmp_lane,core_area_um2,11534.5
+hcmp_lane,die_area_um2,11682.2
 hcmp_lane,excepted_endpoints,40
 hcmp_lane,exceptions,12
-hcmp_lane,hold_slack_ns,0.012411
+hcmp_lane,hold_slack_ns,0.011173
 hcmp_lane,max_delays_ns,1
 hcmp_lane,period_ns,1
-hcmp_lane,power_mw,62.6644
-hcmp_lane,setup_slack_ns,0.073382
+hcmp_lane,power_mw,62.6747
+hcmp_lane,setup_slack_ns,0.028244
 hcmp_lane,synth_cells,23172
 hcmp_lane,timed_endpoints,27953
-hcmp_lane,wire_length_um,176785
+hcmp_lane,wire_length_um,181252

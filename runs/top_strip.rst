@@ -57,3 +57,96 @@ The cause in t1 is the strip's horizontal capacity. Counted over the nets' boxes
 Global routing resolved the overflow in t1 by sending nets up over the lanes on M7 and along them on M6, which the lanes leave partly free; the first trunk level's net, 261 um long, held 266 um of M6 and 186 um of M5 in ``diag`` with three rounds. With 16.2 um the demand fits the strip (about 790 tracks), and the routes stay in it: the same net held 202 um of M6 and 80 um of M4.
 
 The strip's height is a trade between the top's utilization target and its routing: at 16.2 um the top's own area is 19,340 um2 and its placed utilization 42.7%, against a target of 52% after routing. The top is built with 16.2 um.
+
+Top run 13
+----------
+
+Built by ``make signoff`` (its step ``build-hcmp``: ``make LEVEL=hcmp finish``) in ``build/hcmp`` at 8 threads with the flow of commit 3f194c4 and the views of lane run 8 (``route_lane_routed.rst``). Figures are the flow's own, at the slow corner unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Floorplan
+     - die 523.152 x 204.120 um (2.56 : 1), lanes at y = 16.74 um, south strip 60 rows (the utilization target asks for 39), 19,340 um2 of own area
+   * - Placement
+     - 42.7% of the own area (2,639 um2 of cells); WNS +82.2 ps (``short``), +355.5 ps (``long``); global route estimate 0 overflow
+   * - Clock tree
+     - 107 clock gate copies, 7 delay buffers; lanes' flops at 522.1 ps, the top's at 512.3 ps; after repair setup +27.6 ps; hold at FF after repair +3.9 ps (``short``), +5.0 ps (``shift``), estimated from placement
+   * - Global route
+     - 63 s, no overflow; setup -104.9 ps before repair, +1.4 ps after (87 s, 30% slew margin); hold at FF after the hold sessions -12.8 ps (``short``) and -5.8 ps (``shift``), where the hold repair stopped short
+   * - Detailed route
+     - 1,870 s, 0 markers, 0 antenna violations (the kit states no antenna rules)
+   * - ECO
+     - extracted: setup -197.2 ps, 173 slew and capacitance violations; 22 drivers to SLVT: setup -99.2 ps, 133 violations left
+   * - Final stage
+     - 193,587 fillers; the flow's report (extracted, both corners in one session): setup -99.2 ps (``short``), +125.9 ps (``long``); the top's ``clk_tdc`` flops 453.5 to 693.4 ps at SS (239.9 ps spread)
+
+The worst pins left over the slew limit after the ECO lie on two nets: the ``scan_mode`` port buffer's net (``BUFx4``, 29 sinks, the test multiplexers' selects among them; up to 2.43 ns at ``_17386_/A`` and ``u_clock.u_tdc_mux.u_inv/A``) and the net of 110 copied clock gates' SE pins behind one ``BUFx24`` (0.72 ns at ``u_coder.inferred_gate_22_clone_32/SE``). No stage's design repair buffered them; why it passes them over was not looked into.
+
+Trial run top15 (the same flow before the fixes to ``make``, 7 threads, lane run 7's views) gave the same picture: 0 markers after 2,581 s of detailed routing, setup -342.5 ps once extracted. Its worst path, ``u_coder.next_first_reg`` to ``u_coder.byte_counts[31]_reg`` (-242.5 ps in the final report), carries four ``HB4xp67`` hold cells of 99 to 127 ps each at SS: the hold sessions load the fast corner alone (a clock generated inside the top mixes its latencies with both corners loaded), so they buffer a segment that an FF endpoint needs without seeing the SS setup of the other endpoints behind it. The spread of the top's own tree (240 ps at SS) is what makes those hold misses.
+
+Sign-off of top run 13
+----------------------
+
+One full ``signoff run signoff/hcmp.toml`` inside ``make signoff`` (``build/signoff/hcmp``): 21 checks passed; ``routing``, ``drc`` and ``lvs`` passed every item but the pending rows of run 12, which were then removed; open: ``electrical``, ``slack``, ``clocks``, ``ir``, ``macros`` (a fault of the tool) and ``record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Worst
+   * - setup, ``short``, SS
+     - -99.2 ps, ``g_stage[7].u_write.hit_pixel[2]_reg`` to ``u_coder.word_exponent[4]_reg``; 577 of 9,223 endpoints
+   * - setup, ``long``, SS
+     - +132.1 ps
+   * - hold, FF
+     - -4.1 ps, ``u_tdc_reset.second_reg`` to ``g_stage[4].u_write.link_valid_reg``; 1 endpoint
+   * - output hold, ``shift``
+     - -100.9 ps at ``irq`` (SS); 69 of 169 ports
+   * - slew
+     - 133 pins at SS, worst 2.43 ns at ``_17386_/A``
+   * - clock slew, TT
+     - 121.7 ps at ``u_clock.u_switch_reset.first_reg/CLK``; 26 of 3,815 pins over 60 ps
+   * - static drop
+     - 1.28% on VDD, 1.09% on VSS, worst inside ``u_lane0``, at 548.9 mW for the whole block
+   * - DRC, LVS, routing
+     - 0 outside the stock classes, LVS passed, 0 router markers
+   * - macros
+     - 8 overlaps, one staging memory in each lane's notch (a fault of the tool; the notched check finds none)
+
+Project checks in the same ``make signoff`` run: whole-block clock check 767.9 ps of insertion at ``g_stage[4].u_write.u_ram.u_ram/clk`` and 253.2 ps of skew at SS (``short``); 8 items passed and 10 failed (insertion at SS and TT, skew at every corner, in both modes); flat timing 109 items passed and 8 failed, all 72 drain link items passed; final-targets 33 of 34 (utilization 45.3% against 52%); scan shift 8 of 8 at the top and 72 of 72 flat; four-state simulation 16 of 16; clock-switch simulation 6 of 6.
+
+Report excerpts
+---------------
+
+Global route (``logs/6_2_groute.log``)::
+
+   ---------------------------------------------------------------------------------------
+   M1                   0             0            0.00%             0 /  0 /  0
+   M2              409486         91614           22.37%             0 /  0 /  0
+   M3              500465         81995           16.38%             0 /  0 /  0
+   M4              391792        100197           25.57%             0 /  0 /  0
+   M5              581229         36578            6.29%             0 /  0 /  0
+   M6             1259118        109341            8.68%             0 /  0 /  0
+   M7             2583341         15103            0.58%             0 /  0 /  0
+   ---------------------------------------------------------------------------------------
+   Total          5725431        434828            7.59%             0 /  0 /  0
+   
+
+Sign-off, ``slack`` and ``ir`` (``build/signoff/hcmp``)::
+
+   fail setup/short/SS: -0.099214 ns (at least 0), g_stage[7].u_write.hit_pixel[2]_reg/QN to u_coder.word_exponent[4]_reg/D; 577 of 9223 endpoints miss, by 13.37 ns in all
+   fail hold/short/FF: -0.004058 ns (at least 0), u_tdc_reset.second_reg/QN to g_stage[4].u_write.link_valid_reg/D; 1 of 9096 endpoints miss, by 0.004058 ns in all
+   fail output_hold/shift/SS: -0.10094 ns (at least 0), u_regs.irq_reg/QN to irq; 69 of 169 endpoints miss, by 3.774 ns in all
+   fail drop/VDD: 1.2814 % (at most 1), 8.97 mV at u_lane0 (35.724, 107.277)
+   fail drop/VSS: 1.0939 % (at most 1), 7.66 mV at u_lane0 (35.654, 109.593)
+
+Whole-block clock check (``make LEVEL=hcmp clock-check``)::
+
+   FAIL short SS insertion from clk_tdc_a: 767.9 ps at g_stage[4].u_write.u_ram.u_ram/clk, at most 600 ps, over 35543 sinks
+   FAIL short SS skew: 253.2 ps, from 514.7 ps at u_coder.line_budget[16]_reg/CLK, at most 100 ps
+   FAIL short TT insertion from clk_tdc_a: 608.6 ps at g_stage[4].u_write.u_ram.u_ram/clk, at most 600 ps, over 35543 sinks
+   FAIL short TT skew: 228.0 ps, from 380.6 ps at u_coder.line_budget[16]_reg/CLK, at most 100 ps
+   FAIL short FF skew: 214.3 ps, from 308.6 ps at u_coder.line_budget[16]_reg/CLK, at most 100 ps
