@@ -52,7 +52,7 @@ Open work:
 * The lane splits nets of more than 64 sinks after its tree, since their slew read about half as much from placement as once routed; it cost 41 ps of the lane's setup slack (`runs/route_lane_routed.rst`).
 * The plan's clock budget (150 ps of trunk, 70 ps of multiplexers, 200 ps of local tree) does not hold; `doc/plan.rst` gives the built figures.
 * `duplicates` still lists the top's port list repeated in the testbenches of `tb/`, `scripts/switch_sim` and `scripts/xcheck`.
-* `routing`, `drc` and `lvs` passed every item at the top in the `make signoff` run but the pending rows for them; those rows were then removed, and the top has not been judged again since.
+* `routing`, `drc` and `lvs` passed every item at the top in the `make signoff` run but the pending rows for them, which were then removed. `signoff run signoff/hcmp.toml --only routing,lvs` on the same layout then passed both; `drc` was not run again.
 
 What you need
 -------------
