@@ -269,3 +269,6 @@ Each row is one run that decided something. Up to placement, slack is at the slo
    * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 4 cores
      - 042c3cf
      - 10 passed, 0 failed in 1,560 s
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 8 cores
+     - e063ea6
+     - 10 passed, 0 failed in 1,448 s
