@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reading it against the statement of work, with concrete cases worked through it. A second reading of the plan added cases 14 to 18. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs named ``test=NAME`` are runs of the top-level testbench.
+The plan was reviewed before any design work by reading it against the statement of work, with concrete cases worked through it. A second reading of the plan added cases 14 to 18, and a reading of the rebuilt floorplan and clock structure (abutted lanes 69.12 um wide, the top's own trunk to eight taps) added cases 24 to 29. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs named ``test=NAME`` are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,33 @@ The plan was reviewed before any design work by reading it against the statement
      - serious
      - The coder reads through two read chains, one from each end of the strip. Each staging write passes the addressed word and its pixel's exponent on toward the coder, so 68 wires cross the strip on each side and a read still takes two cycles.
      - every case run of the testbench (the coded stream is compared word by word), and the second top placement (``runs/place_chain.rst``)
+   * - 24
+     - With the lanes abutted, a staging memory set against its notch's west edge stands on the next lane's east edge, where that lane's last M2 and M4 tracks lie within the spacing of the memory's blockage. Above the memory's lowest pin, 138 nets must leave the 4.3 um gap, more than its 120 M3 tracks.
+     - moderate
+     - The memory stands 0.24 um clear of the west edge, and its pins come down on M3 and M5 in the 4.1 um gap.
+     - the top's detailed route and ``drc`` on the rebuilt top
+   * - 25
+     - The strip that 52% gives with abutted lanes is 58 rows (15.66 um), two rows lower than the 16.2 um that top run 13's crossings needed, and 764 nets at one column take 76% of all horizontal tracks.
+     - moderate
+     - The strip stays sized by the utilization target. Should its global route overflow, 60 rows still meet the die's goal, at 51.1%.
+     - the top's global route on the rebuilt floorplan, and ``make final-targets``
+   * - 26
+     - The skew budget's parts add to 92 ps, not 90, and hold only if the top's flops, matched 25 ps before the lanes' mean, lie inside the lanes' spread. Read to the lanes' latest flop instead, the spread reaches 112 ps.
+     - moderate
+     - The table gives 92 ps and states that the top is matched to the lanes' mean. Each tap's flops are balanced within 15 ps of the latest tap.
+     - ``make clock-check`` at SS, TT and FF in ``short`` and ``long`` on the rebuilt layouts
+   * - 27
+     - The drain links run from a lane flop to a top flop with about 470 ps and 445 ps of unshared clock path, so OCV takes about 22 ps of hold at FF, and the 25 ps offset shrinks with the delay buffers at FF. A link flop at its lane's early end gains nothing from the offset.
+     - moderate
+     - None in the plan. The top's hold sessions repair the links' capture paths where they miss.
+     - ``make flat-timing`` drain link items at FF in every mode
+   * - 28
+     - Control, settings and the TDC reset go from the top's earliest flops to the lanes' latest, up to 91 ps of skew against hold, and the reset must reach every lane within a cycle.
+     - moderate
+     - The lanes keep a minimum input delay of 0 on these ports and pad them themselves. The TDC reset is synchronized again in each lane.
+     - ``make flat-timing`` control items, setup and hold at SS and FF
+   * - 29
+     - The plan gives no reset state for the switches' raw-clock flops. Reset with both sources off, the TDC reset synchronizer would never see a clock.
+     - none
+     - The finding does not hold for this design: the interface document's clock switch section and the switch wrapper reset to ``clk_tdc_a``, whose enable waits for the cleared ``clk_tdc_b`` enable.
+     - ``test=reset_tdc`` and ``make switch-sim``

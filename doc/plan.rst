@@ -67,31 +67,33 @@ Top
 Clocking
 --------
 
-The lanes and the top's TDC logic form one synchronous domain. Nine glitch-free multiplexers, one in each lane and one in the top, pass ``clk_tdc_a`` or ``clk_tdc_b`` and, behind a test multiplexer, ``scan_clk`` in test mode. ``clk_tdc_a``, ``clk_tdc_b`` and ``scan_clk`` run from the mid-south pins in matched H-trees to the nine multiplexers, and the top's multiplexed clock runs in its own tree to its flops and staging memories, so that lane and top flops sit at the same depth.
+The lanes and the top's TDC logic form one synchronous domain. Nine glitch-free multiplexers, one in each lane and one in the top, pass ``clk_tdc_a`` or ``clk_tdc_b`` and, behind a test multiplexer, ``scan_clk`` in test mode. ``clk_tdc_a``, ``clk_tdc_b`` and ``scan_clk`` enter at the middle of the south edge and run in matched trunks along the south strip to the nine multiplexers: a port buffer, one buffer over the middle of each group of four lanes, and one over each pair, which drives the pair's clock pins. The lane's clock pins stand at the middle of its south edge east of the notch, under its multiplexer.
 
-.. list-table:: Insertion delay budget, per functional mode
+The top's own multiplexer sits at the middle of the die beside the ports. Its TDC clock runs in a trunk of the same shape to eight taps, one over the middle of each lane's part of the strip, and each tap drives a tree over the top's flops and clock gates below that lane. A staging memory hangs on a buffer of its own beside a leaf of its lane's tap, so that it is clocked at the flops' depth. A tap over the central logic drives up to 480 sinks and an outer one about 100, so the trees differ by a level: the early taps take delay buffers ahead of them until every tap's flops arrive within 15 ps of the latest. The whole top tree is then delayed at the multiplexer until its flops arrive 25 ps before the lanes' mean, so that the drain links into the top keep their hold at the fast corner without buffers.
+
+.. list-table:: Insertion delay budget at SS, per functional mode
    :header-rows: 1
 
    * - Part
-     - Plan (ps)
-     - Built, SS (ps)
-   * - trunk from the clock pin to the multiplexers
-     - 150
-     - about 140 to the lanes' clock pins (estimate after the top's tree, ``runs/cts_top_second.rst``)
-   * - multiplexer and test multiplexer
-     - 70
-     - about 160 in the lane, from its clock pin through its port buffer, two buffers, the switch's gate and merge and the test multiplexer
-   * - local tree to the flops and banks
-     - 200
-     - about 250 in the lane
-   * - total, against 600
-     - 420
-     - lane alone 446 at its latest flop from its own pin (``make LEVEL=hcmp_lane clock-check``, lane run 6); whole block in ``runs/route_top.rst``
-   * - skew over the synchronous domain, against 100
-     - 60
-     - lane alone 42.8
+     - Budget (ps)
+     - Basis
+   * - trunk from the clock pin to the lanes' clock pins
+     - 130
+     - about 120 after the top's tree in top run 13 (port buffer and two levels of BUFx16f over 260 um)
+   * - lane entry: port buffer, switch gate and merge, test multiplexer
+     - 100
+     - 172 in lane run 8, of which two buffers of a tree on the raw source net (45 ps); the port buffer now drives the switch itself and the switch's cells are SLVT
+   * - lane tree to the flops and banks
+     - 260
+     - 247 in lane run 8 over a lane 185 um high; the lane is 169 um high
+   * - lane flops from the clock pin, total
+     - 490
+     - against 600, leaving 110 for extraction and corners
+   * - skew over the synchronous domain
+     - 92
+     - lane 42 in lane run 8, trunk 10, top taps 15, and a clock gate's delay at the top 25, with the top's flops matched 25 ps before the lanes' mean and so inside the lanes' spread
 
-The plan's split does not hold: the lane's switch and test multiplexer alone take about 160 ps and its tree about 250 ps, so the trunk has about 150 ps left under the limit. The top's own tree starts behind its switch and test multiplexer at the middle of the die and is delayed at its root to match the lanes' mean flop latency less 25 ps (``runs/route_top.rst``).
+The top's own tree needs no budget of its own, since it is matched to the lanes: its multiplexer, trunk and tap trees take about 420 ps at SS before the match (placement estimate on top run 13's placement), and its delay at the root makes up the rest. In top run 13 the builder's tree over the whole strip took seven levels with wires of up to 87 ps, its flops spread from 453.5 to 693.4 ps, and the whole block missed with 767.9 ps of insertion and 253.2 ps of skew.
 
 Insertion delay and skew are measured over every flop and memory clock pin behind the nine multiplexers. The multiplexers' own select synchronizers sit ahead of them, on the raw clocks, and are timed as the select crossing.
 
@@ -132,13 +134,13 @@ Scan uses muxed-D flops. The kit's scan flops have no asynchronous reset, so eve
 Floorplan
 ---------
 
-The block is a rectangle of about 3 : 1. The eight lanes stand in a row under a strip of top rows along the north edge, which holds the pixel port buffers, with plain channels of 2 um between them. The top's south strip holds the staging memories, the staging writes and, in the middle next to the clock pins, the central logic (coder, output FIFO, registers, settings transfer, sequencer and the top's clock multiplexer). Readout pins lie west of the clock pins and AHB pins east of them.
+The block is a rectangle of about 3 : 1, which the project holds to 2.7 to 3.3 : 1. The eight lanes stand in a row and abut, under a strip of top rows along the north edge, which holds the pixel port buffers. Nothing runs between the lanes: the top's cells stand in its two strips, and its wires cross the lanes on M6 and M7. The top's south strip holds the staging writes and, in the middle next to the clock pins, the central logic (coder, output FIFO, registers, settings transfer, sequencer and the top's clock multiplexer). Readout pins lie west of the clock pins and AHB pins east of them.
 
 The coder reads the staging memories through two read chains along the south strip, one from lane 0 east to lane 3 and one from lane 7 west to lane 4. The coder sends the read address and lane number to all eight staging writes, and the addressed memory's word and its pixel's exponent pass on through a multiplexer in each staging write toward the coder. The chains carry no registers, so a read still takes two cycles. At any point in the strip the read data therefore needs 68 wires on each side of the coder, where eight separate buses of 64 bits had overflowed the strip in the first top placement.
 
-The staging memory (``fakeram_256x64``) is 16.72 um wide and 42.0 um high. A FinFET process allows a macro to be mirrored or turned by 180 degrees, never by 90, so the memory stands upright. Each lane therefore has a notch in its south-west corner, 21.06 um wide and 43.2 um high, in which its memory stands, mirrored so that its pins face east toward its staging write. The memory stands wholly above the south strip, so that the strip's wires pass under it on every layer; in top run 12, with the memory's lower part in the strip (a notch of 31.05 um), each memory's column blocked M1 to M4 across the strip and global routing overflowed (``runs/top_strip.rst``). The notch leaves a gap of 4.3 um beside the memory, in which its pins come down on M3 (the staging memory trial in ``runs/``).
+The staging memory (``fakeram_256x64``) is 16.72 um wide and 42.0 um high. A FinFET process allows a macro to be mirrored or turned by 180 degrees, never by 90, so the memory stands upright. Each lane therefore has a notch in its south-west corner, 21.06 um wide and 43.2 um high, in which its memory stands, mirrored so that its pins face east toward its staging write, and 0.24 um clear of the notch's west edge, which is the next lane's east edge. The memory stands wholly above the south strip, so that the strip's wires pass under it on every layer; in top run 12, with the memory's lower part in the strip (a notch of 31.05 um), each memory's column blocked M1 to M4 across the strip and global routing overflowed (``runs/top_strip.rst``). The notch leaves a gap of 4.1 um beside the memory, in which its 139 signal pins come down on M3 and M5 (the staging memory trial in ``runs/``).
 
-The south strip is 16.2 um high, above the 10.53 um that the top's utilization target gives (11.34 um in the trials): up to 764 nets cross one column of the strip, and at 11.34 um its global route resolved its overflow only by detours over the lanes that cost 760 ps of setup (``runs/top_strip.rst``). The top's own area is therefore larger than its target asks.
+The lane is 69.12 um wide, a multiple of the top's 0.432 um grid, and its height follows from 54% after routing over the notched core. The die width is then eight lanes and two end margins of 1.728 um, and the south strip is as high as the top's 52% asks. In top run 13 the strip needed 16.2 um for its crossings (up to 764 nets at one column), where 52% gave 10.53 um, because 2,800 um2 of the top's own area lay in seven 2.16 um channels that held no cells. With the lanes abutted, 52% gives a strip of 58 rows (15.66 um), so the strip's crossings keep nearly the room that they had. The top's cells are taken as 1.25 times their synthesized area after routing, as in top run 13. Should the strip's global route overflow at 58 rows, 60 rows (16.2 um) still meet the die's goal (556.42 x 187.92 um, 104,562 um2) at 51.1%.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -150,21 +152,21 @@ The south strip is 16.2 um high, above the 10.53 um that the top's utilization t
    * - Lane banks
      - 8 x 234 um2 = 1,873 um2
    * - Lane outline at 54% after routing
-     - 63.07 x 185.22 um with a 21.06 x 43.2 um notch, 10,625 um2 of core without the notch
+     - 69.12 x 169.02 um (11,683 um2, goal 11,720 um2) with a 21.06 x 43.2 um notch, 10,626 um2 of core without the notch
    * - Top cells (synthesis, lanes as black boxes)
      - 15,345, 2,125 um2
    * - Staging memories
      - 8 x 702 um2 = 5,618 um2
-   * - Top's own area
-     - 19,340 um2 with a 16.2 um south strip; 16,393 um2 with the 10.53 um strip that 52% gives
+   * - Top's own area at 52%
+     - about 16,830 um2: the 15.66 um south strip, the 1.62 um north strip and the eight notches
    * - Die
-     - 523.15 x 204.12 um (2.56 : 1), lanes at a pitch of 65.23 um with 2.16 um channels; 523.15 x 198.45 um (2.64 : 1) with the strip that 52% gives
+     - 556.42 x 187.38 um (104,260 um2, goal 104,600 um2; 2.97 : 1): lanes 169.02 um, south strip 15.66 um, north strip 1.62 um, and 0.54 um of core margin at each edge
 
-The lanes' height follows from 54% after routing over the notched core: the lane is sized for its routed cells, which the tree, repair and hold buffers make 14% larger than its placed ones. The notch and the routed sizing made the lanes about 33 um taller than the plan's 152 um, and the strip that the top's wires need adds 5 um, so the die is 2.56 : 1.
+The lane was 63.07 x 185.22 um in lane run 8, with 2.16 um channels between lanes, and the die 523.15 x 204.12 um (2.56 : 1, 106,786 um2).
 
 Utilization is the area of standard cells (taps and buffers included) and macros over the core. For a lane the notch is taken out of the core, and for the top the lanes' notched outlines are taken out. The sign-off tool's macro check compares bounding boxes, so it sees each memory inside its lane's box. The project's own overlap check compares the lanes' notched outlines instead.
 
-In each lane the banks stand in two columns of four along the west and east edges, the west column mirrored so that every bank's pins face inward. Each pixel's pipeline is placed beside its bank. The port flops line the north edge in pixel order, the transposer and link flops the south edge, and the lane's clock multiplexer sits at mid-south under its clock pins.
+In each lane the banks stand in two columns of four along the west and east edges, above the notch and 2.1 um apart under a 5.4 um north band, the west column mirrored so that every bank's pins face inward. Each pixel's pipeline is placed beside its bank. The port flops line the north edge in pixel order, the transposer and link flops the south edge, and the lane's clock multiplexer sits at mid-south under its clock pins.
 
 Power
 -----

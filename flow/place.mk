@@ -8,23 +8,21 @@ OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 # the staging memory trial's width, 21.06 um, and high enough that the memory (42.0 um) stands wholly
 # above the top's south strip: with the memory's lower part in the strip, its columns blocked M1 to
 # M4 across the strip and left M6 as the only horizontal layer (124 overflow at global route in top
-# run 12). PLACE_GROWTH (flow/levels) stands for the cells that the flow adds to each level's
-# synthesized cells.
+# run 12). The lane is 69.12 um wide, so that eight abutted lanes and the top's strips make an
+# outline of about 3 : 1 (doc/plan.rst). PLACE_GROWTH (flow/levels) stands for the cells that the
+# flow adds to each level's synthesized cells. The top's own settings lie in flow/levels/hcmp.mk.
 PIXELS := $(shell sed -n 's/.*localparam int PIXELS = \([0-9]*\);.*/\1/p' rtl/lib/hcmp_pkg.sv)
 BANK_MACRO := fakeregfile_64x64
 TAP_CELL := TAPCELL_ASAP7_75t_$(VT_MAIN_TAG)
 PORT_BUFFER := BUFx4_ASAP7_75t_$(VT_MAIN_TAG)
-LANE_WIDTH ?= 63.072
+LANE_WIDTH ?= 69.12
 LANE_HEIGHT ?=
 LANE_NOTCH_WIDTH ?= 21.06
 LANE_NOTCH_HEIGHT ?= 43.2
 LANE_UTIL ?= 0.54
-TOP_UTIL ?= 0.52
 PLACE_GROWTH ?= $(PLACE_GROWTH_$(LEVEL))
-TOP_CHANNEL ?= 2.0
 LANE_M5_PITCH ?= 5.4
 LANE_M6_PITCH ?= 5.4
-TOP_M7_PITCH ?= 10.8
 PLACE_DENSITY ?= 0.65
 PLACE_REPAIR_TIMING ?= $(PLACE_REPAIR_TIMING_$(LEVEL))
 MIN_LAYER := M2
@@ -60,12 +58,16 @@ export BLOCK_LIBS PLACE_SDC_SHORT
 FLOORPLAN_SCRIPT_hcmp_lane := lane
 FLOORPLAN_SCRIPT_hcmp := top
 FLOORPLAN_SCRIPT := $(FLOORPLAN_SCRIPT_$(LEVEL))
-FLOORPLAN_SETTINGS = $(LEVEL) $(TOP) $(PIXELS) $(LANE_WIDTH) $(LANE_HEIGHT) $(LANE_NOTCH_WIDTH) $(LANE_NOTCH_HEIGHT) \
-  $(LANE_UTIL) $(TOP_UTIL) $(PLACE_GROWTH) $(TOP_CHANNEL) $(TAP_CELL) $(LANE_PIXEL_PATTERN) $(LANE_TRANSPOSE_PATTERN) \
-  $(LANE_CLOCK_PATTERN) $(TOP_CENTRAL_PATTERNS) $(shell openroad -version)
+FLOORPLAN_LEVEL_SETTINGS_hcmp_lane = $(LANE_WIDTH) $(LANE_HEIGHT) $(LANE_NOTCH_WIDTH) $(LANE_NOTCH_HEIGHT) $(LANE_UTIL) \
+  $(LANE_PIXEL_PATTERN) $(LANE_TRANSPOSE_PATTERN) $(LANE_CLOCK_PATTERN)
+FLOORPLAN_LEVEL_SETTINGS_hcmp = $(TOP_UTIL) $(TOP_CHANNEL) $(TOP_CENTRAL_PATTERNS)
+FLOORPLAN_SETTINGS = $(LEVEL) $(TOP) $(PIXELS) $(FLOORPLAN_LEVEL_SETTINGS_$(LEVEL)) $(PLACE_GROWTH) $(TAP_CELL) \
+  $(shell openroad -version)
 FLOORPLAN_INPUTS = $(wildcard $(BUILD)/2_scan.odb $(BUILD)/1_synth.v) flow/place.mk $(LEVEL_SETTINGS) flow/floorplan/$(FLOORPLAN_SCRIPT).tcl \
   flow/floorplan/query.tcl flow/floorplan/read_netlist.tcl flow/floorplan/read_libs.tcl $(BLOCK_LEFS)
-PDN_SETTINGS = $(LEVEL) $(LANE_M5_PITCH) $(LANE_M6_PITCH) $(TOP_M7_PITCH) $(shell openroad -version)
+PDN_LEVEL_SETTINGS_hcmp_lane = $(LANE_M5_PITCH) $(LANE_M6_PITCH)
+PDN_LEVEL_SETTINGS_hcmp = $(TOP_M7_PITCH)
+PDN_SETTINGS = $(LEVEL) $(PDN_LEVEL_SETTINGS_$(LEVEL)) $(shell openroad -version)
 PDN_INPUTS = $(BUILD)/3_floorplan.odb flow/place.mk $(LEVEL_SETTINGS) flow/pdn/$(FLOORPLAN_SCRIPT).tcl flow/floorplan/query.tcl
 PLACE_SETTINGS = $(LEVEL) $(PLACE_DENSITY) $(PLACE_REPAIR_TIMING) $(PORT_BUFFER) $(MAX_LAYER) $(THREADS) $(shell openroad -version)
 PLACE_INPUTS = $(BUILD)/4_pdn.odb flow/place.mk $(LEVEL_SETTINGS) $(wildcard flow/place/*.tcl) flow/floorplan/query.tcl \

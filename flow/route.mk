@@ -33,6 +33,9 @@ GROUTE_ALLOW_CONGESTION ?= $(GROUTE_ALLOW_CONGESTION_$(LEVEL))
 GROUTE_REPAIR ?= $(GROUTE_REPAIR_$(LEVEL))
 GROUTE_HOLD_MODES := $(GROUTE_HOLD_MODES_$(LEVEL))
 DRT_END_ITERATION ?= $(DRT_END_ITERATION_$(LEVEL))
+# Scripts that a level runs as sessions of their own at the end of its tree and global route stages
+CTS_AFTER := $(CTS_AFTER_$(LEVEL))
+GROUTE_AFTER := $(GROUTE_AFTER_$(LEVEL))
 
 # Filling and streaming
 # The filler placer needs fillers of every flavour's implant. Decaps are left out, because added
@@ -77,10 +80,11 @@ CTS_LEVEL_SETTINGS_hcmp = $(TRUNK_BUFFER) $(TRUNK_Y) $(DELAY_BUFFER) $(MATCH_TOL
 CTS_SETTINGS = $(LEVEL) $(CTS_LEVEL_SETTINGS_$(LEVEL)) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) \
   $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_MODES) $(THREADS) $(shell openroad -version)
 CTS_INPUTS = $(BUILD)/5_place.odb flow/route.mk $(LEVEL_SETTINGS) flow/cts/$(CTS_SCRIPT).tcl flow/cts/tree.tcl flow/cts/corners.tcl \
-  flow/cts/hold.tcl flow/floorplan/query.tcl $(FLOW_LIBS) \
+  flow/cts/hold.tcl flow/floorplan/query.tcl $(CTS_AFTER) $(FLOW_LIBS) \
   $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(LANE_LATENCY_FILE) $(wildcard constraints/$(LEVEL)/*.sdc)
 GROUTE_SETTINGS = $(LEVEL) $(ROUTE_LAYER_ADJUSTMENT) $(GROUTE_ALLOW_CONGESTION) $(GROUTE_REPAIR) $(GROUTE_HOLD_MODES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_MODES) $(THREADS) $(shell openroad -version)
-GROUTE_INPUTS = $(BUILD)/6_1_cts.odb flow/route.mk $(LEVEL_SETTINGS) flow/route/groute.tcl flow/cts/hold.tcl flow/cts/corners.tcl
+GROUTE_INPUTS = $(BUILD)/6_1_cts.odb flow/route.mk $(LEVEL_SETTINGS) flow/route/groute.tcl flow/cts/hold.tcl flow/cts/corners.tcl \
+  $(GROUTE_AFTER)
 DROUTE_SETTINGS = $(LEVEL) $(DRT_END_ITERATION) $(THREADS) $(shell openroad -version)
 DROUTE_INPUTS = $(BUILD)/6_2_groute.odb flow/route.mk $(LEVEL_SETTINGS) flow/route/droute.tcl
 ECO_SETTINGS = $(LEVEL) $(MAIN_CORNERS) $(DRT_END_ITERATION) $(THREADS) $(shell openroad -version)
@@ -112,6 +116,7 @@ $(BUILD)/6_1_cts.odb: $(BUILD)/stamps/6_1_cts.sha
 	@start=$$(date +%s); \
 	$(call stage_run,$(BUILD)/logs/6_1_cts.log,STAGE=cts FLOW_CORNERS='$(MAIN_CORNERS)',flow/cts/$(CTS_SCRIPT).tcl) && \
 	$(foreach mode,$(HOLD_MODES),$(call stage_run,$(BUILD)/logs/6_1_cts_$(mode).log,STAGE=cts MODE=$(mode) FLOW_CORNERS='$(HOLD_CORNERS)',flow/cts/hold.tcl) && ) \
+	$(foreach script,$(CTS_AFTER),$(call stage_run,$(BUILD)/logs/6_1_cts_$(basename $(notdir $(script))).log,STAGE=cts FLOW_CORNERS='$(MAIN_CORNERS)',$(script)) && ) \
 	echo "== cts $(LEVEL): done in $$(( $$(date +%s) - start )) s"
 
 $(BUILD)/stamps/6_2_groute.sha: FORCE | $(BUILD)/6_1_cts.odb
@@ -122,6 +127,7 @@ $(BUILD)/6_2_groute.odb: $(BUILD)/stamps/6_2_groute.sha
 	@start=$$(date +%s); \
 	$(call stage_run,$(BUILD)/logs/6_2_groute.log,STAGE=groute FLOW_CORNERS='$(MAIN_CORNERS)',flow/route/groute.tcl) && \
 	$(foreach mode,$(GROUTE_HOLD_MODES),$(call stage_run,$(BUILD)/logs/6_2_groute_$(mode).log,STAGE=groute MODE=$(mode) FLOW_CORNERS='$(HOLD_CORNERS)',flow/cts/hold.tcl) && ) \
+	$(foreach script,$(GROUTE_AFTER),$(call stage_run,$(BUILD)/logs/6_2_groute_$(basename $(notdir $(script))).log,STAGE=groute FLOW_CORNERS='$(MAIN_CORNERS)',$(script)) && ) \
 	echo "== groute $(LEVEL): done in $$(( $$(date +%s) - start )) s"
 
 $(BUILD)/stamps/6_3_route.sha: FORCE | $(BUILD)/6_2_groute.odb

@@ -98,3 +98,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_events_per_pixel_cycle"
 min = 0.99
+
+# outline at RTL freeze: eight lanes at 54% and the top's own area at 52%,
+# from the routed cell and memory areas (lanes 5,757 um2 each, top 8,766 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 104600

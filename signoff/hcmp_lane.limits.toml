@@ -38,3 +38,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline at RTL freeze: 54% of the core outside the notch, from the routed
+# cell and bank area (5,757 um2), with the notch and the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 11720

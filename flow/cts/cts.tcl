@@ -35,6 +35,8 @@ read_mode short
 # Drive the tree and hang the memories
 drive_root [$block findInst u_clock.u_test_mux.u_mux] $::env(CTS_ROOT_BUFFER)
 hang_memories $block $memory_pins $::env(CTS_ROOT_BUFFER)
+fast_clock_entry $block {clk_tdc_a clk_tdc_b scan_clk} {u_clock.u_switch.u_gate_a.u_icg \
+  u_clock.u_switch.u_gate_b.u_icg u_clock.u_switch.u_merge u_clock.u_test_mux.u_mux} $::env(CTS_ROOT_BUFFER)
 
 # Legalize the tree buffers
 set_placement_padding -global -left 1 -right 1

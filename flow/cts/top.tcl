@@ -87,11 +87,29 @@ foreach name $switch_cells {
   $inst setPlacementStatus PLACED
   set offset [expr {$offset + 1.0}]
 }
+
+# Move the switches' own flops beside them
+# They hang on the sources' own buffers over the middle. Left where placement put them, up to 100 um
+# away, their clock pins read 121.7 ps of slew at TT in top run 13 against 60 ps.
+set own_flops 0
+foreach port {clk_tdc_a clk_tdc_b scan_clk} {
+  set own_net [$block findNet trunk_${port}_own_net]
+  foreach iterm [$own_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      $inst setLocation [ord::microns_to_dbu [expr {$middle_x - 6.0 - $own_flops % 6}]] \
+        [ord::microns_to_dbu [expr {$::env(TRUNK_Y) + 0.27 * ($own_flops / 6)}]]
+      $inst setPlacementStatus PLACED
+      incr own_flops
+    }
+  }
+}
 detailed_placement
 foreach inst [concat $port_buffers [lmap name $switch_cells {$block findInst $name}]] {
   $inst setPlacementStatus FIRM
 }
 estimate_parasitics -placement
+puts "== cts $level: $own_flops flops of the switches moved beside them"
 
 # Split the wide clock gates
 # A gate whose flops spread along the strip needs a tree as deep as the register tree behind it,
@@ -160,15 +178,122 @@ detailed_placement
 estimate_parasitics -placement
 puts "== cts $level: $clones clock gate copies, at most $::env(GATE_FLOPS) flops behind each gate"
 
+# Buffer the test controls again
+# The switches' gates, merge and test multiplexers moved to the middle after the first repair, which
+# left the scan_mode buffer's net 2.43 ns of slew at SS in top run 13, and the copied gates share one
+# test enable net (110 SE pins behind one BUFx24, 0.72 ns). No later repair sees a net that case
+# analysis holds. After a second repair, every net of the test controls' trees with more than
+# TEST_FANOUT sinks is split by position into groups, each behind a buffer of its own.
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+repair_design -slew_margin 30 -cap_margin 10
+set_case_analysis 0 $test_controls
+set test_fanout 16
+set nets {}
+foreach port {scan_en scan_mode} {
+  lappend nets [$block findNet $port]
+}
+set split 0
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+    lassign [$iterm getAvgXY] -> x y
+    lappend loads [list $x $y [pin_name $iterm]]
+  }
+  if {[llength $loads] <= $test_fanout} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $test_fanout} {
+    set group [lrange $loads $first [expr {$first + $test_fanout - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -load_pins [lmap load $group {lindex $load 2}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name test_split_$split
+    incr split
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "== cts $level: $split buffers split the test controls' nets"
+
+# Build the top's own TDC trunk
+# Given the multiplexer's output, the builder reached the top's sinks along the whole strip through
+# seven levels, with wires of up to 87 ps between them, and they spread over 240 ps at SS in top run
+# 13. A balanced trunk like the lanes' takes the clock from the multiplexer to one tap over the
+# middle of each lane, and each tap gets a tree of its own over that lane's part of the strip.
+set tdc_net [[[$block findInst u_clock.u_tdc_mux.u_mux] findITerm Y] getNet]
+set columns {}
+foreach inst [cells_of_master $block hcmp_lane] {
+  set box [$inst getBBox]
+  lappend columns [list [$box xMin] [$box xMax]]
+}
+set columns [lsort -integer -index 0 $columns]
+set column_sinks [dict create]
+foreach iterm [$tdc_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] -> x
+  set column 0
+  foreach box $columns {
+    if {$x >= [lindex $box 0]} {
+      set column [lsearch -exact $columns $box]
+    }
+  }
+  dict lappend column_sinks $column $iterm
+  $iterm disconnect
+}
+set column_xs [lmap box $columns {expr {([lindex $box 0] + [lindex $box 1]) / 2.0 / [ord::microns_to_dbu 1.0]}}]
+set trunk_root [trunk_buffer top_tdc_root $tdc_net $middle_x]
+set tap_nets {}
+set taps {}
+foreach half {0 1} {
+  set half_xs [lrange $column_xs [expr {4 * $half}] [expr {4 * $half + 3}]]
+  set level_1 [trunk_buffer top_tdc_1_$half $trunk_root [expr {($middle_x + [middle $half_xs]) / 2.0}]]
+  set level_2 [trunk_buffer top_tdc_2_$half $level_1 [middle $half_xs]]
+  foreach pair {0 1} {
+    set first [expr {4 * $half + 2 * $pair}]
+    set level_3 [trunk_buffer top_tdc_3_[expr {2 * $half + $pair}] $level_2 \
+      [middle [lrange $column_xs $first [expr {$first + 1}]]]]
+    foreach column [list $first [expr {$first + 1}]] {
+      set tap [trunk_buffer top_tdc_tap_$column $level_3 [lindex $column_xs $column]]
+      lappend taps $column top_tdc_tap_$column
+      lappend tap_nets [$tap getName]
+      foreach iterm [dict get $column_sinks $column] {
+        $iterm connect $tap
+      }
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match top_tdc_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+estimate_parasitics -placement
+puts "== cts $level: top TDC trunk of 17 buffers to 8 taps, [join [lmap column [dict keys $column_sinks] {llength [dict get $column_sinks $column]}] {, }] sinks"
+
 # Build the top's trees
-# The multiplexers' outputs get a tree, in which each gate is a sink like a flop. A gate drives its
-# flops itself, as a leaf buffer does: given a gate's output, the builder put two levels behind
-# it even for 16 flops. The port nets keep their few sinks unbuffered, and the trunks are built
-# after the trees.
-set tree_nets {}
+# Each tap and the other multiplexers' outputs get a tree, in which each gate is a sink like a
+# flop. A gate drives its flops itself, as a leaf buffer does: given a gate's output, the builder
+# put two levels behind it even for 16 flops. The port nets keep their few sinks unbuffered, and
+# the lanes' trunks are built after the trees.
+set tree_nets $tap_nets
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match AO22* $name] && [string match u_clock.*_mux.u_mux [plain_name $inst]]} {
+  if {[string match AO22* $name] && [string match u_clock.*_mux.u_mux [plain_name $inst]] && \
+    [plain_name $inst] ne "u_clock.u_tdc_mux.u_mux"} {
     lappend tree_nets [[[$inst findITerm Y] getNet] getName]
   }
 }
@@ -181,7 +306,9 @@ puts "== cts $level: trees built in [expr {[clock seconds] - $start}] s"
 
 # Build the trunks of the lane clocks
 # Each port buffer drives a balanced binary trunk along the row of lanes: one buffer over the middle
-# of each group of four clock pins, then one over each pair, which drives the pair's pins. The top's
+# of each group of four clock pins, then one over each pair, which drives the pair's pins. The
+# 140 um from the middle to each group takes a repeater halfway, since one wire took 82 to 190 ps
+# at global route in top run 13 and the rebuilt floorplan's trial. The top's
 # own sinks of each source stay on the port buffer, over the middle.
 dict for {port entry} $lane_pins {
   lassign $entry port_buffer pins
@@ -189,7 +316,8 @@ dict for {port entry} $lane_pins {
   set xs [lmap pin $pins {lindex $pin 0}]
   foreach half {0 1} {
     set half_xs [lrange $xs [expr {4 * $half}] [expr {4 * $half + 3}]]
-    set level_2 [trunk_buffer trunk_${port}_2_$half $root [middle $half_xs]]
+    set level_1 [trunk_buffer trunk_${port}_1_$half $root [expr {($middle_x + [middle $half_xs]) / 2.0}]]
+    set level_2 [trunk_buffer trunk_${port}_2_$half $level_1 [middle $half_xs]]
     foreach pair {0 1} {
       set first [expr {4 * $half + 2 * $pair}]
       set pair_xs [lrange $xs $first [expr {$first + 1}]]
@@ -199,8 +327,34 @@ dict for {port entry} $lane_pins {
       }
     }
   }
-  puts "== cts $level: $port trunk of 6 buffers to 8 lane pins behind its port buffer"
+  puts "== cts $level: $port trunk of 8 buffers to 8 lane pins behind its port buffer"
 }
+
+# Give the trunks the tree's wide rule
+# The builder gives each tree's root net a non-default rule of double width and spacing. The
+# trunks' nets take the same rule, which halves their wires' resistance.
+set rule NULL
+foreach net $tap_nets {
+  set rule [[$block findNet $net] getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    break
+  }
+}
+if {$rule eq "NULL"} {
+  error "no tap net has a non-default rule"
+}
+set ruled 0
+foreach net [$block getNets] {
+  if {[regexp {^(trunk_|top_tdc_[0-9a-z_]*_net$|top_tdc_root_net$)} [$net getName]] && [$net getSigType] eq "CLOCK"} {
+    $net setNonDefaultRule $rule
+    incr ruled
+  }
+}
+foreach port_buffer $port_buffers {
+  [[$port_buffer findITerm Y] getNet] setNonDefaultRule $rule
+  incr ruled
+}
+puts "== cts $level: $ruled trunk nets on the rule [$rule getName]"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match trunk_* [$inst getName]]} {
@@ -211,10 +365,10 @@ estimate_parasitics -placement
 read_mode short
 
 # Drive the trees and hang the memories
-foreach mux {u_clock.u_tdc_mux.u_mux u_clock.u_rd_mux.u_mux u_clock.u_hclk_mux.u_mux} {
+foreach mux {u_clock.u_rd_mux.u_mux u_clock.u_hclk_mux.u_mux} {
   drive_root [$block findInst $mux] $::env(CTS_ROOT_BUFFER)
 }
-hang_memories $block $memory_pins $::env(CTS_ROOT_BUFFER) *clk_tdc* output
+hang_memories $block $memory_pins $::env(CTS_ROOT_BUFFER) *top_tdc_tap*
 detailed_placement
 estimate_parasitics -placement
 
@@ -233,6 +387,67 @@ proc mean_arrival {pins} {
     }
   }
   return [expr {$sum / $count}]
+}
+
+# Tap above a clock pin of the top's TDC tree
+proc tap_above {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match top_tdc_tap_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+# Balance the taps
+# A tap over the central logic drives more sinks than one over an outer lane, and its tree is deeper.
+# Delay buffers go in ahead of each early tap until its sinks arrive within MATCH_TOLERANCE of those
+# of the tap that was latest before any delay, at the slow corner.
+set tap_pins [dict create]
+foreach pin [get_pins -of_objects [all_registers -clock clk_tdc] -filter "is_clock == 1"] {
+  set tap [tap_above [sta::sta_to_db_pin $pin]]
+  if {$tap ne ""} {
+    dict lappend tap_pins $tap [get_full_name $pin]
+  }
+}
+set tap_delays 0
+for {set round 0} {$round < 12} {incr round} {
+  set means [dict create]
+  dict for {tap pins} $tap_pins {
+    dict set means $tap [mean_arrival $pins]
+  }
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  set added 0
+  dict for {tap mean} $means {
+    if {$latest - $mean > $::env(MATCH_TOLERANCE)} {
+      set inst [$block findInst $tap]
+      set input [[$inst findITerm A] getNet]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $::env(DELAY_BUFFER) -net [$input getName] -load_pins [list $tap/A] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${tap}_delay_$round
+      incr added
+    }
+  }
+  puts [format "== cts %s: taps at %s ps, %d delay buffers added" $level \
+    [join [lmap tap [lsort [dict keys $means]] {format %.1f [dict get $means $tap]}] {, }] $added]
+  if {$added == 0} {
+    break
+  }
+  incr tap_delays $added
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # Find the lanes' mean internal latency at the slow corner

@@ -184,3 +184,51 @@ proc drive_root {mux buffer} {
   insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $loads \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_root_[$net getName]
 }
+
+# Drive each clock switch straight from its source's port buffer
+# The tree builder gives the raw source net a tree of its own up to the switch's clock gate, two
+# BUFx12 or about 45 ps at the slow corner in lane run 8, which every flop behind the switch carries.
+# The port buffer takes the root buffer's master instead and drives the gate and the switch's own
+# flops' delay chain itself. The switch's gates, merge and test multiplexer take SLVT cells.
+proc fast_clock_entry {block ports switch_cells buffer} {
+  set master [[ord::get_db] findMaster $buffer]
+  set removed 0
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    $port_buffer swapMaster $master
+    set root [[$port_buffer findITerm Y] getNet]
+    set pattern "clkbuf_*_[$root getName]"
+    while {1} {
+      set found ""
+      foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
+          set found [$iterm getInst]
+          break
+        }
+      }
+      if {$found eq ""} {
+        break
+      }
+      set output [[$found findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $root
+        }
+      }
+      odb::dbInst_destroy $found
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  foreach name $switch_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no clock switch cell $name"
+    }
+    set faster [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+  }
+  puts "== $::env(STAGE) $::env(LEVEL): [llength $ports] port buffers drive their switches, $removed source tree buffers removed"
+}

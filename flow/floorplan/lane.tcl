@@ -55,8 +55,10 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Bands along the edges
 # The north band holds the port flops and their buffers, within 10 um of the edge. The south-east
-# block beside the notch holds the drain link flops, the transposer and the clock multiplexer.
-set north_band 6.0
+# block beside the notch holds the drain link flops, the transposer and the clock multiplexer. At
+# 69.12 um wide the lane is 169 um high, which leaves 2.1 um between the banks of a column under a
+# north band of 5.4 um.
+set north_band 5.4
 set south_band 12.0
 set middle [expr {$lane_width / 2.0}]
 set south_middle [expr {($notch_width + $lane_width) / 2.0}]

@@ -57,13 +57,14 @@ foreach box $outline {
 puts [format "== floorplan %s: %d lanes of %.3f x %.3f um with a notch of %.3f x %.3f um, %s (%.2f x %.2f um) in each notch" \
   $level $lane_count $lane_width $lane_height $notch_width $notch_height [$memory_master getName] \
   $memory_width $memory_height]
-if {$notch_width < $memory_width + 4.0} {
+if {$notch_width < $memory_width + 4.3} {
   error "the notch leaves less than 4 um beside the staging memory for its pin wires"
 }
 
 # Row of lanes
 # The lane pitch is a multiple of 0.432 um, which keeps every lane's sites and M1 to M6 tracks on the
-# top's, with a plain channel of at least TOP_CHANNEL between lanes. The lanes have nothing on M7.
+# top's, with a plain channel of at least TOP_CHANNEL between lanes (none: the lanes abut). The lanes
+# have nothing on M7.
 set grid_x 0.432
 set lane_pitch [expr {ceil(($lane_width + $::env(TOP_CHANNEL)) / $grid_x) * $grid_x}]
 set channel [expr {$lane_pitch - $lane_width}]
@@ -124,13 +125,16 @@ foreach entry $lanes {
 # The memory is mirrored so that its pins face east, into the gap beside it. place_macro compares
 # bounding boxes and refuses a spot inside the lane's box, so the overlap is allowed here and the
 # notched outlines are checked after placement instead.
+# The next lane's east edge is the notch's west wall, and its last M2 and M4 tracks lie within the
+# spacing of the memory's blockage, so the memory keeps 0.24 um from it.
+set memory_offset 0.24
 dict for {index inst} $staging {
-  set x [dict get $lane_left $index]
+  set x [expr {[dict get $lane_left $index] + $memory_offset}]
   place_macro -macro_name [$inst getName] -location [list $x $memory_y] -orientation MY -allow_overlap
   $inst setPlacementStatus FIRM
 }
 puts [format "== floorplan %s: %d staging memories in the notches, %.3f um above the strip, %.3f um clear of the notch top and %.3f um of the notch side" \
-  $level [dict size $staging] [expr {$memory_y - $lane_y}] [expr {$lane_y + $notch_height - $memory_top}] [expr {$notch_width - $memory_width}]]
+  $level [dict size $staging] [expr {$memory_y - $lane_y}] [expr {$lane_y + $notch_height - $memory_top}] [expr {$notch_width - $memory_offset - $memory_width}]]
 
 # Keep the channels and the end margins plain
 for {set index 0} {$index <= $lane_count} {incr index} {
@@ -141,7 +145,9 @@ for {set index 0} {$index <= $lane_count} {incr index} {
     set left [expr {$margin + ($index - 1) * $lane_pitch + $lane_width}]
     set right [expr {$index == $lane_count ? $die_width : $left + $channel}]
   }
-  create_blockage -region [list $left $lane_y $right [expr {$lane_y + $lane_height}]]
+  if {$right - $left > 0.01} {
+    create_blockage -region [list $left $lane_y $right [expr {$lane_y + $lane_height}]]
+  }
 }
 
 # Keep room at the staging memory pins
@@ -149,9 +155,25 @@ for {set index 0} {$index <= $lane_count} {incr index} {
 # density in the south strip.
 set pin_band 4.0
 dict for {index inst} $staging {
-  set right [expr {[dict get $lane_left $index] + $memory_width}]
+  set right [expr {[dict get $lane_left $index] + $memory_offset + $memory_width}]
   create_blockage -region [list $right $core_bottom [expr {$right + $pin_band}] $lane_y] -max_density 50
 }
+
+# Take the rows out of the lanes' band
+# The lanes cover the core from edge to edge between the strips. tapcell's own cut left rows inside
+# lane boxes once a staging memory stood clear of its lane's west edge, so every row that overlaps
+# the lanes' band goes first.
+set band_bottom [ord::microns_to_dbu $lane_y]
+set band_top [ord::microns_to_dbu [expr {$lane_y + $lane_height}]]
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $band_bottom && [$box yMin] < $band_top} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+puts "== floorplan $level: $removed_rows rows inside the lanes' band removed"
 
 # Insert taps and end caps
 # Rows shorter than 5 um, in the channels and the end margins, are dropped. The lanes' boxes cut the

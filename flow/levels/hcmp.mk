@@ -1,6 +1,15 @@
 # Top flow settings
 # Only the top's stages hash this file.
 
+# Floorplan
+# The lanes abut, since nothing runs between them: the top's wires cross the lanes on M6 and M7 and
+# its cells stand in the strips.
+TOP_UTIL ?= 0.52
+TOP_CHANNEL ?= 0.0
+
+# Power grid
+TOP_M7_PITCH ?= 5.4
+
 # Placement
 # The top is sized for its routed database: its clock tree stage adds clock gate copies, delay and
 # hold buffers, about 15% of its cell area. Sized for placement (1.06), its south strip overflowed
@@ -56,13 +65,11 @@ GROUTE_HOLD_MODES_hcmp := $(HOLD_MODES_hcmp)
 DRT_END_ITERATION_hcmp := 64
 
 # South strip
-# The lowest south strip, in um, whatever the utilization target asks. At the target (52% of the
-# top's own area) the strip is 42 rows (11.34 um) high, and up to 764 nets cross one column of it
-# (x = 220 um in the placement's net boxes), against about 560 horizontal tracks on M2, M4 and M6
-# after the layer adjustments. Its global route began with 12,115 overflow and ended at 57 only by
-# detours over the lanes on M6 and M7, which put setup at -758 ps and hold at -682 ps before repair.
-# At 16.2 um the route needed 14 rounds to end without overflow (setup -112.5 ps before repair,
-# -1.6 ps after), and at 19.44 um four rounds (-40.0 ps, +14.7 ps after repair).
-TOP_STRIP_MIN_hcmp := 16.2
+# The lowest south strip, in um, whatever the utilization target asks. With 2.16 um channels between
+# the lanes (top run 13) the target gave 42 rows (11.34 um), and up to 764 nets cross one column of the
+# strip (x = 220 um in the placement's net boxes): its global route began with 12,115 overflow and
+# ended at 57 only by detours over the lanes, which put setup at -758 ps before repair, so the strip
+# was held at 16.2 um. With the lanes abutted the target itself gives 58 rows (15.66 um).
+TOP_STRIP_MIN_hcmp := 0
 TOP_STRIP_MIN ?= $(TOP_STRIP_MIN_hcmp)
 export TOP_STRIP_MIN

@@ -6,7 +6,7 @@ source scripts/flowcheck/common.tcl
 # Chains are counted on each clock tree, which is named by the source clock that reaches its root.
 set targets {
   hcmp_lane {utilization 54.0 placed 49.5 chains {tdc 4} clocks {clk_tdc_a clk_tdc_b scan_clk}}
-  hcmp {utilization 52.0 placed 49.0 channel 10.0 chains {tdc 2 clk_rd 1 hclk 1} clocks {clk_tdc_a clk_tdc_b clk_rd hclk scan_clk}}
+  hcmp {utilization 52.0 placed 49.0 channel 10.0 outline {2.7 3.3} chains {tdc 2 clk_rd 1 hclk 1} clocks {clk_tdc_a clk_tdc_b clk_rd hclk scan_clk}}
 }
 
 # Stage of the database
@@ -127,6 +127,16 @@ if {[dict exists $target channel]} {
   report_item [expr {[llength $channels] > 0 && [llength $wide] == 0}] [format \
     "channels: %d between lanes, the widest %s um, at most %.1f um%s" [llength $channels] [microns $widest] \
     [dict get $target channel] [expr {[llength $wide] ? ", not [first_few $wide 3]" : ""}]]
+}
+
+# Check the outline's aspect ratio
+if {[dict exists $target outline]} {
+  lassign [dict get $target outline] lowest highest
+  set die [$block getDieArea]
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  report_item [expr {$ratio >= $lowest && $ratio <= $highest}] [format \
+    "outline: %s x %s um, %.2f : 1, within %.1f to %.1f : 1" [microns [$die dx]] [microns [$die dy]] $ratio \
+    $lowest $highest]
 }
 
 # Look for cells in the keep-outs and channels
