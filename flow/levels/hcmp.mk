@@ -64,6 +64,16 @@ export GROUTE_SLEW_MARGIN = $(GROUTE_SLEW_MARGIN_$(LEVEL))
 GROUTE_HOLD_MODES_hcmp := $(HOLD_MODES_hcmp)
 DRT_END_ITERATION_hcmp := 64
 
+# ECO
+# The read chain from the far staging memories to the coder missed setup by 71 ps after routing in
+# top run 14, on cells that the repairs had left RVT. The ECO stage swaps the cells of paths with
+# less than 15 ps of setup slack to SLVT for up to four rounds, with no change to the wires: on
+# top run 14's routed database two rounds took 273 cells and setup from -71.0 to +0.6 ps at SS.
+ECO_SETUP_ROUNDS_hcmp := 4
+ECO_SETUP_MARGIN_hcmp := 15
+export ECO_SETUP_ROUNDS = $(ECO_SETUP_ROUNDS_$(LEVEL))
+export ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_$(LEVEL))
+
 # South strip
 # The lowest south strip, in um, whatever the utilization target asks. With 2.16 um channels between
 # the lanes (top run 13) the target gave 42 rows (11.34 um), and up to 764 nets cross one column of the

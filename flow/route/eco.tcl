@@ -4,8 +4,9 @@
 # (lane run 7: 45 pins of two nets up to 353 ps against 320 ps). This stage extracts the routed
 # database and gives the driver of each net over its limit the SLVT flavour of its master, which has
 # the same outline and pins, so that no wire changes. It repeats while that removes violations, for
-# at most ECO_ROUNDS rounds (3), and reports what is left. A database without a violation passes
-# through unchanged, as a copy of the routed database.
+# at most ECO_ROUNDS rounds (3), and reports what is left. A level may also swap the cells of its
+# failing setup paths in the same way. A database without a change passes through unchanged, as a
+# copy of the routed database.
 #
 # Design repair with new buffers and an incremental detailed route was tried first: on lane run 7 it
 # placed 3 cells and took the wires off 6 nets, but the router then took up every net again and had
@@ -107,6 +108,53 @@ for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
   puts "== eco $level: round $round, $changes drivers swapped, $count slew and capacitance violations left"
 }
 file rename -force $reports/eco_before.rpt $reports/eco_after.rpt
+
+# Swap the cells of failing setup paths to SLVT
+# A level may ask for rounds of this (ECO_SETUP_ROUNDS, none unless set). Each round gives every
+# RVT or LVT cell on the worst path to each failing endpoint in the main mode its SLVT flavour,
+# and stops when no endpoint fails or no cell is left to swap.
+set setup_rounds [expr {[info exists ::env(ECO_SETUP_ROUNDS)] && $::env(ECO_SETUP_ROUNDS) ne "" ? \
+  $::env(ECO_SETUP_ROUNDS) : 0}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" ? \
+  $::env(ECO_SETUP_MARGIN) : 0.0}]
+set setup_swapped 0
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+  set failing [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  if {[llength $failing] == 0} {
+    break
+  }
+  set faster_cells [dict create]
+  foreach path_end $failing {
+    foreach pin [[$path_end path] pins] {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq ""} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster] && [get_lib_cells -quiet */$faster] ne ""} {
+        dict set faster_cells [get_full_name $inst] [list $inst $faster]
+      }
+    }
+  }
+  if {[dict size $faster_cells] == 0} {
+    break
+  }
+  dict for {name entry} $faster_cells {
+    lassign $entry inst faster
+    replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+    lappend swaps [[sta::sta_to_db_inst $inst] getName] $faster
+  }
+  incr setup_swapped [dict size $faster_cells]
+  puts [format "== eco %s: setup round %d, %d failing endpoints, %d cells swapped to SLVT, WNS now %.1f ps" \
+    $level $round [llength $failing] [dict size $faster_cells] [slack_ps max]]
+}
+if {$setup_rounds > 0} {
+  puts "== eco $level: $setup_swapped cells on failing setup paths swapped to SLVT"
+}
 set after [report_mode short "after the ECO"]
 puts "== eco $level: $swapped drivers swapped to SLVT, $before_count violations before and $count after"
 if {$count > 0} {
