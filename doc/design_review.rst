@@ -157,3 +157,18 @@ The plan was reviewed before any design work by reading it against the statement
      - none
      - The finding does not hold for this design: the interface document's clock switch section and the switch wrapper reset to ``clk_tdc_a``, whose enable waits for the cleared ``clk_tdc_b`` enable.
      - ``test=reset_tdc`` and ``make switch-sim``
+   * - 30
+     - Lane mutant 21 of the sign-off's mutant check inverts bit 0 of a pixel's write mask in every cycle that loads no write. No run of the testbench catches it.
+     - none
+     - None needed, because the bank takes the mask only with its write enable, which is high only in the cycle after a load. An eqy proof shows a pixel with its bank equal to the RTL at every output, with the mask register left unmatched.
+     - ``tb/formal/mutant_proofs.py``, run ``lane_21``
+   * - 31
+     - Lane mutant 9 holds the lane switch's copy of the ``clk_tdc_a`` enable in the ``clk_tdc_b`` domain at 0, so the switch enables ``clk_tdc_b`` without waiting for ``clk_tdc_a`` to stop. At the specified periods ``clk_tdc_a`` stops first anyway, the lane reports ``clk_tdc_b`` one or two cycles sooner, and the sequencer hides that by waiting for the top's own multiplexer. With ``clk_tdc_a`` slower than ``clk_tdc_b`` both sources would run at once.
+     - minor
+     - No change to the design. A formal check of the switch with free clocks proves that it never reports both sources, and it fails on the mutant. The testbench sees only the top's ports, so the sign-off still lists the mutant as a survivor.
+     - ``tb/formal/mutant_proofs.py``, runs ``switch`` and ``lane_9``
+   * - 32
+     - Top mutant 29 writes pixel 7's output exponent in lane 5's staging write from every link word. No run of the testbench catches it.
+     - none
+     - None needed, because every complete drain ends with pixel 7's eight plane words, and the coder reads a staging memory only after its drain is done. An sby proof over one lane's drain and both staging writes shows the same exponent given to the coder from every complete drain until the next link word.
+     - ``tb/formal/mutant_proofs.py``, run ``top_29``, and the staging write's own check in every run of the testbench that no read meets a link word

@@ -171,4 +171,4 @@ In each lane the banks stand in two columns of four along the west and east edge
 Power
 -----
 
-The lane routes its signals on M2 to M5. Its grid has M1 and M2 rails, vertical M5 straps and horizontal M6 straps, which are its supply pins, and M6 carries nothing else, so the top can run its wires on M6 over the lanes. The top first needed this while the staging memories blocked M1 to M4 across most of the south strip's height (``runs/place_chain.rst``); the memories now stand above the strip, and M6 over the lanes stays open to the top. M5 straps cross the banks' M4 supply pins. At the top, rails and M5 and M6 straps cover its own rows, and vertical M7 straps over the whole die are the block's supply pins and join the lanes' M6 pins. The upright staging memories are joined from the top's straps by stacked vias. Of the 3% static drop allowed on each rail, 2% belongs to the lane and 1% to the top's grid, because the drops of the two levels add. Drop analysis takes 1.2 mW for each bank and 2.5 mW for each staging memory.
+The lane routes its signals on M2 to M5. Its grid has M1 and M2 rails, vertical M5 straps and horizontal M6 straps, which are its supply pins, and M6 carries nothing else, so the top can run its wires on M6 over the lanes. The top first needed this while the staging memories blocked M1 to M4 across most of the south strip's height (``runs/place_chain.rst``); the memories now stand above the strip, and M6 over the lanes stays open to the top. M5 straps cross the banks' M4 supply pins. At the top, rails and M5 and M6 straps cover its own rows, and vertical M7 straps of 0.544 um at a pitch of 5.4 um for each net run over the whole die. They are the block's supply pins and join the lanes' M6 pins. At a pitch of 10.8 um the top's drop was 1.28% (top run 13), with its worst point inside lane 0; at 5.4 um it is 0.78% (top run 14), and the straps take 26% of M7. The upright staging memories are joined from the top's straps by stacked vias. Of the 3% static drop allowed on each rail, 2% belongs to the lane and 1% to the top's grid, because the drops of the two levels add. Drop analysis takes 1.2 mW for each bank and 2.5 mW for each staging memory.

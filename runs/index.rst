@@ -208,6 +208,36 @@ Each row is one run that decided something. Up to placement, slack is at the slo
      - 0
      - 0 outside the stock classes, 0 router markers, LVS passed
      - 523.15 x 204.12 um, 21,624 cells, 45.3% of the top's own area
+   * - lane run 9 (``abutted_lanes.rst``)
+     - c106fcf
+     - lane
+     - sign-off
+     - +2.6 / +271.0
+     - 0
+     - +12.0
+     - 0
+     - 0 outside the stock classes, 0 router markers, LVS passed
+     - 69.12 x 169.02 um, 26,196 cells, 54.1%, SLVT 12.3%
+   * - trial t4 (``abutted_lanes.rst``), lane abstract from lane run 9's global route
+     - c106fcf without the trunk repeaters and wide rule
+     - top
+     - global route
+     - -41.5 after repair
+     - -12,693
+     -
+     - 0 in the first pass
+     -
+     - 556.42 x 187.38 um, 58-row strip
+   * - top run 14 (``abutted_lanes.rst``)
+     - 670bd44
+     - top
+     - sign-off, after the setup ECO
+     - met in every mode and corner
+     - 0
+     - -0.5 at FF (1 endpoint); output hold -39.6 to -49.3 in ``shift``
+     - 0
+     - 0 outside the stock classes, 0 router markers, LVS passed
+     - 556.42 x 187.38 um (2.97 : 1), 20,029 cells, 51.2% of the top's own area, SLVT 10.1%
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -272,3 +302,28 @@ Each row is one run that decided something. Up to placement, slack is at the slo
    * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 8 cores
      - e063ea6
      - 10 passed, 0 failed in 1,448 s
+   * - ``signoff run --only bench,coverage,mutants`` at both levels, 4 cores, and ``tb/formal/mutant_proofs.py --bad``
+     - eef990c with the proofs of ``tb/formal``
+     - Both levels passed all three checks. The lane caught 28 of 30 and 20 of 20 with survivors 9 and 21, and the top 29 of 30 and 20 of 20 with survivor 29, as before. The proofs gave 6 passed, 0 failed and answer the three survivors (design review 30 to 32).
+   * - ``make switch-sim-timed`` (``switch_sim_timed.rst``), lane run 8 and top run 13, SDF from the layouts
+     - eef990c with the timed bench
+     - 6 passed, 1 failed at SS and at FF: 32 switches, shortest phase 0.467 ns (SS) and 0.481 ns (FF), the lanes' steady distortion of ``clk_tdc_a``, settled within 9.096 ns and 9.335 ns; near-edge requests not all placed with delays; 88 min
+   * - ``signoff run signoff/hcmp_lane.toml`` on lane run 9, 4 cores
+     - c106fcf
+     - SIGNOFF FAIL only on ``record``: 28 passed; setup +2.6 ps and wire length moved more than 2% from lane run 8's row
+   * - ``signoff run signoff/hcmp_lane.toml --record --only slack,routing`` on lane run 9
+     - c106fcf
+     - setup, hold, period and wire length written to ``runs/signoff.csv``
+   * - ``make LEVEL=hcmp_lane clock-check``, ``final-targets``, ``scan-sim`` on lane run 9
+     - c106fcf
+     - 18 passed (insertion 353.6 ps, skew 46.9 ps at SS); 20 of 20; 8 of 8
+   * - ``make LEVEL=hcmp scan-sim`` and ``make xcheck`` on the final netlists of lane run 9 and top run 14
+     - 670bd44
+     - 8 of 8; 16 of 16
+   * - ``signoff run signoff/hcmp.toml`` on top run 14 after the ECO
+     - 670bd44
+     - SIGNOFF FAIL: 22 passed; failed ``ir`` and ``goals`` only on their stale pending rows, ``levels`` on the lane's last full run; open ``slack``, ``clocks``, ``electrical``, ``macros``, ``record``
+   * - ``make LEVEL=hcmp clock-check``, ``flat-timing``, ``final-targets`` on top run 14 after the ECO
+     - 670bd44
+     - 18 passed (504.0 ps and 75.2 ps at SS); 110 passed, 7 failed; 35 of 35
+

@@ -5,11 +5,11 @@ hcmp_lane,core_area_um2,11534.5
 hcmp_lane,die_area_um2,11682.2
 hcmp_lane,excepted_endpoints,40
 hcmp_lane,exceptions,12
-hcmp_lane,hold_slack_ns,0.011173
+hcmp_lane,hold_slack_ns,0.012004
 hcmp_lane,max_delays_ns,1
 hcmp_lane,period_ns,1
 hcmp_lane,power_mw,62.6747
-hcmp_lane,setup_slack_ns,0.028244
+hcmp_lane,setup_slack_ns,0.002645
 hcmp_lane,synth_cells,23172
 hcmp_lane,timed_endpoints,27953
-hcmp_lane,wire_length_um,181252
+hcmp_lane,wire_length_um,174491

@@ -1,6 +1,6 @@
 # Simulation checks
 
-.PHONY: switch-sim scan-sim xcheck
+.PHONY: switch-sim switch-sim-timed switch-sim-timed-negative scan-sim xcheck
 
 # Current best netlists and scan reports
 TOP_NETLIST ?= build/hcmp/1_synth.v
@@ -57,11 +57,35 @@ switch-sim:
 	@echo "== switch-sim: $(TOP_NETLIST) with eight lanes of $(LANE_NETLIST)"
 	@$(call rvt_names,$(TOP_NETLIST),$(SWITCH_DIR)/hcmp.v)
 	@$(call rvt_names,$(LANE_NETLIST),$(SWITCH_DIR)/hcmp_lane.v)
-	@$(call run_logged,$(SWITCH_DIR)/compile.log,$(IVERILOG) -DNETLIST -s switch_tb -o $(SWITCH_DIR)/switch.vvp \
+	@$(call run_logged,$(SWITCH_DIR)/compile.log,$(IVERILOG) -DNETLIST -Itb -s switch_tb -o $(SWITCH_DIR)/switch.vvp \
 	  rtl/lib/hcmp_pkg.sv $(SWITCH_DIR)/hcmp.v $(SWITCH_DIR)/hcmp_lane.v $(MEMORY_MODELS) $(CELL_MODELS) \
 	  scripts/switch_sim/switch_monitor.sv scripts/switch_sim/switch_tb.sv) || $(call cannot_run,switch-sim,$(SWITCH_DIR)/compile.log)
 	@$(call run_logged,$(SWITCH_DIR)/sim.log,$(VVP) $(SWITCH_DIR)/switch.vvp)
 	@$(call verdict,switch-sim,$(SWITCH_DIR)/start,$(SWITCH_DIR)/sim.log)
+
+# Timed clock switch simulation of the whole block
+# Each corner is a run of its own, and each takes hours, so they stay outside CI. Each triple of
+# the SDF gives its larger value at SS and its smaller at FF.
+SWITCH_TIMED_DIR ?= build/hcmp/checks/switch_timed
+SWITCH_TIMED_CORNERS ?= SS FF
+SWITCH_TIMED_THREADS ?= 2
+SWITCH_TIMED_PICK_SS ?= max
+SWITCH_TIMED_PICK_TT ?= max
+SWITCH_TIMED_PICK_FF ?= min
+SWITCH_TIMED_PLUSARGS ?= +stops
+switch_timed = env SWITCH_TIMED_DIR=$(SWITCH_TIMED_DIR) SWITCH_TIMED_CORNERS='$(SWITCH_TIMED_CORNERS)' \
+  SWITCH_TIMED_THREADS=$(SWITCH_TIMED_THREADS) \
+  SWITCH_TIMED_PICK_SS=$(SWITCH_TIMED_PICK_SS) SWITCH_TIMED_PICK_TT=$(SWITCH_TIMED_PICK_TT) \
+  SWITCH_TIMED_PICK_FF=$(SWITCH_TIMED_PICK_FF) SWITCH_TIMED_PLUSARGS='$(SWITCH_TIMED_PLUSARGS)' \
+  SIGNOFF_DIR_hcmp_lane=$(SIGNOFF_DIR_hcmp_lane) SIGNOFF_DIR_hcmp=$(SIGNOFF_DIR_hcmp) \
+  KIT_CELL_FILES='$(CELL_MODELS)' MEMORY_MODELS='$(MEMORY_MODELS)' IVERILOG='$(IVERILOG)' VVP='$(VVP)' \
+  bash scripts/switch_sim/timed.sh $(1)
+
+switch-sim-timed:
+	@$(call switch_timed,positive)
+
+switch-sim-timed-negative:
+	@$(call switch_timed,negative)
 
 # Scan shift simulation of a level, or of the top with its eight lanes (LEVEL=flat)
 SCAN_DIR = $(BUILD)/checks/scan
@@ -97,14 +121,14 @@ xcheck:
 	@$(call need_file,xcheck,$(LANE_NETLIST),run make scan LEVEL=hcmp_lane first)
 	@mkdir -p $(XCHECK_DIR) && date +%s > $(XCHECK_DIR)/start
 	@echo "== xcheck: RTL"
-	@$(call run_logged,$(XCHECK_DIR)/rtl_compile.log,$(IVERILOG) -s xcheck_tb -o $(XCHECK_DIR)/rtl.vvp \
+	@$(call run_logged,$(XCHECK_DIR)/rtl_compile.log,$(IVERILOG) -Itb -s xcheck_tb -o $(XCHECK_DIR)/rtl.vvp \
 	  $(TOP_RTL_FILES) $(MEMORY_MODELS) $(CELL_MODELS) scripts/xcheck/xcheck_tb.sv) \
 	  || $(call cannot_run,xcheck,$(XCHECK_DIR)/rtl_compile.log)
 	@$(call run_logged,$(XCHECK_DIR)/rtl.log,$(VVP) $(XCHECK_DIR)/rtl.vvp)
 	@echo "== xcheck: $(TOP_NETLIST) with eight lanes of $(LANE_NETLIST)"
 	@$(call rvt_names,$(TOP_NETLIST),$(XCHECK_DIR)/hcmp.v)
 	@$(call rvt_names,$(LANE_NETLIST),$(XCHECK_DIR)/hcmp_lane.v)
-	@$(call run_logged,$(XCHECK_DIR)/netlist_compile.log,$(IVERILOG) -s xcheck_tb -o $(XCHECK_DIR)/netlist.vvp \
+	@$(call run_logged,$(XCHECK_DIR)/netlist_compile.log,$(IVERILOG) -Itb -s xcheck_tb -o $(XCHECK_DIR)/netlist.vvp \
 	  rtl/lib/hcmp_pkg.sv $(XCHECK_DIR)/hcmp.v $(XCHECK_DIR)/hcmp_lane.v $(MEMORY_MODELS) $(CELL_MODELS) \
 	  scripts/xcheck/xcheck_tb.sv) || $(call cannot_run,xcheck,$(XCHECK_DIR)/netlist_compile.log)
 	@$(call run_logged,$(XCHECK_DIR)/netlist.log,$(VVP) $(XCHECK_DIR)/netlist.vvp)

@@ -28,7 +28,7 @@ module hcmp_tb;
   // Line spacing beyond L + 280, worked out in check_spacing
   localparam int SPACING_ALLOWANCE = 12;
 
-  // Ports
+  // Inputs
   logic                clk_tdc_a;
   logic                clk_tdc_b;
   logic                clk_rd;
@@ -39,10 +39,6 @@ module hcmp_tb;
   logic                hresetn = 0;
   logic [NPIX-1:0]     pix_valid;
   logic [8*NPIX-1:0]   pix_bin;
-  logic [NPIX-1:0]     pix_gate;
-  logic [31:0]         rd_data;
-  logic                rd_valid;
-  logic                rd_last;
   logic                rd_ready;
   logic                hsel = 0;
   logic [11:0]         haddr = 0;
@@ -53,49 +49,12 @@ module hcmp_tb;
   logic [3:0]          hprot = 0;
   logic [31:0]         hwdata = 0;
   logic                hready;
-  logic [31:0]         hrdata;
-  logic                hreadyout;
-  logic                hresp;
-  logic                irq;
   logic                scan_mode = 0;
   logic                scan_en = 0;
   logic [CHAINS-1:0]   scan_in = '0;
-  logic [CHAINS-1:0]   scan_out;
 
-  hcmp dut (
-    .clk_tdc_a (clk_tdc_a),
-    .clk_tdc_b (clk_tdc_b),
-    .clk_rd    (clk_rd),
-    .hclk      (hclk),
-    .scan_clk  (scan_clk),
-    .tdc_rst_n (tdc_rst_n),
-    .rd_rst_n  (rd_rst_n),
-    .hresetn   (hresetn),
-    .pix_valid (pix_valid),
-    .pix_bin   (pix_bin),
-    .pix_gate  (pix_gate),
-    .rd_data   (rd_data),
-    .rd_valid  (rd_valid),
-    .rd_last   (rd_last),
-    .rd_ready  (rd_ready),
-    .hsel      (hsel),
-    .haddr     (haddr),
-    .htrans    (htrans),
-    .hwrite    (hwrite),
-    .hsize     (hsize),
-    .hburst    (hburst),
-    .hprot     (hprot),
-    .hwdata    (hwdata),
-    .hready    (hready),
-    .hrdata    (hrdata),
-    .hreadyout (hreadyout),
-    .hresp     (hresp),
-    .irq       (irq),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
-  );
+  // Outputs and the design
+  `include "hcmp_ports.svh"
 
   // Run options
   string   test_name = "workload";

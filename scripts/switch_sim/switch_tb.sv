@@ -2,10 +2,18 @@
 
 `timescale 1ns / 1ps
 
-`ifdef NETLIST
+`ifdef TIMED
+`define MUX_OUT(block) block.\u_clock$u_switch$u_merge .Y
+`define GATE_A_ENA(block) block.\u_clock$u_switch$u_gate_a$u_icg .ENA
+`define GATE_B_ENA(block) block.\u_clock$u_switch$u_gate_b$u_icg .ENA
+`elsif NETLIST
 `define MUX_OUT(block) block.\u_clock.u_switch.u_merge .Y
+`define GATE_A_ENA(block) block.\u_clock.u_switch.u_gate_a.u_icg .ENA
+`define GATE_B_ENA(block) block.\u_clock.u_switch.u_gate_b.u_icg .ENA
 `else
 `define MUX_OUT(block) block.u_clock.u_switch.u_merge.Y
+`define GATE_A_ENA(block) block.u_clock.u_switch.u_gate_a.u_icg.ENA
+`define GATE_B_ENA(block) block.u_clock.u_switch.u_gate_b.u_icg.ENA
 `endif
 
 module switch_tb;
@@ -21,12 +29,27 @@ module switch_tb;
 
   // Switch plan
   // Every other switch of each direction is requested near an edge of the clock that it turns to,
-  // the rest at a random phase.
+  // the rest at a random phase. With +stops, the fifth switch of each direction is requested with
+  // the source that it turns to stopped low since the line began, for STOP_LENGTH and up to
+  // STOP_SPREAD more, and running again before the select changes. +switches=N sets the number of
+  // each direction.
   localparam int SWITCHES = 12;
   localparam int EXTRA_SWITCHES = 8;
-  localparam int MIN_SWITCHES = 10;
   localparam realtime NEAR = 0.05;
   localparam realtime NEAR_OFFSET = 0.02;
+  localparam int STOP_INDEX = 4;
+  localparam realtime STOP_LENGTH = 100.0;
+  localparam int STOP_SPREAD = 40;
+
+  // Faults of the negative cases (+fault=NAME); +time_limit=NS ends a run early
+  // late: clk_tdc_b stops before the second switch to it and starts LATE_STOP after the select.
+  // mixed: lane 7's clock gates are held on clk_tdc_a, and from the first switch to clk_tdc_b
+  // the lane reports clk_tdc_b.
+  // With +glitch, clk_tdc_a has a high pulse of GLITCH_WIDTH while the resets are low, which
+  // reaches every output and must be judged by no check.
+  localparam realtime LATE_STOP = 20.0;
+  localparam realtime GLITCH_AT = 30.2;
+  localparam realtime GLITCH_WIDTH = 0.15;
 
   // Line settings: a short exposure and a small budget keep each line short
   localparam logic [31:0] EXPOSURE = 32'd40;
@@ -44,105 +67,90 @@ module switch_tb;
 
   localparam int MUXES = LANES + 1;
 
-  logic              clk_tdc_a = 1'b0;
-  logic              clk_tdc_b = 1'b0;
-  logic              clk_rd = 1'b0;
-  logic              hclk = 1'b0;
-  logic              scan_clk = 1'b0;
-  logic              tdc_rst_n = 1'b0;
-  logic              rd_rst_n = 1'b0;
-  logic              hresetn = 1'b0;
-  logic [NPIX-1:0]   pix_valid = '0;
-  logic [8*NPIX-1:0] pix_bin = '0;
-  logic [NPIX-1:0]   pix_gate;
-  logic [31:0]       rd_data;
-  logic              rd_valid;
-  logic              rd_last;
-  logic              hsel = 1'b0;
-  logic [11:0]       haddr = '0;
-  logic [1:0]        htrans = '0;
-  logic              hwrite = 1'b0;
-  logic [31:0]       hwdata = '0;
-  logic [31:0]       hrdata;
-  logic              hreadyout;
-  logic              hresp;
-  logic              irq;
-  logic [CHAINS-1:0] scan_out;
+  // Ports, every input at rest at time zero
+`define HCMP_INPUTS_AT_REST
+  `include "hcmp_ports.svh"
 
-  hcmp dut (
-    .clk_tdc_a (clk_tdc_a),
-    .clk_tdc_b (clk_tdc_b),
-    .clk_rd    (clk_rd),
-    .hclk      (hclk),
-    .scan_clk  (scan_clk),
-    .tdc_rst_n (tdc_rst_n),
-    .rd_rst_n  (rd_rst_n),
-    .hresetn   (hresetn),
-    .pix_valid (pix_valid),
-    .pix_bin   (pix_bin),
-    .pix_gate  (pix_gate),
-    .rd_data   (rd_data),
-    .rd_valid  (rd_valid),
-    .rd_last   (rd_last),
-    .rd_ready  (1'b1),
-    .hsel      (hsel),
-    .haddr     (haddr),
-    .htrans    (htrans),
-    .hwrite    (hwrite),
-    .hsize     (3'd2),
-    .hburst    (3'd0),
-    .hprot     (4'd0),
-    .hwdata    (hwdata),
-    .hready    (1'b1),
-    .hrdata    (hrdata),
-    .hreadyout (hreadyout),
-    .hresp     (hresp),
-    .irq       (irq),
-    .scan_mode (1'b0),
-    .scan_en   (1'b0),
-    .scan_in   ('0),
-    .scan_out  (scan_out)
-  );
+  // Run options
+  int    switches = SWITCHES;
+  bit    stops = 1'b0;
+  bit    glitch = 1'b0;
+  string fault = "";
+  string sdf_file;
+
+  // Stops of the idle source
+  realtime stopped_at = -1.0;
+  realtime restarted_at = -1.0;
+  bit      stop_pending = 1'b0;
+  int      stops_done = 0;
+  int      stopped_switches = 0;
+  int      stop_errors = 0;
+  bit      late_done = 1'b0;
+  bit      late_held = 1'b0;
+
+  initial begin
+    if ($value$plusargs("switches=%d", switches)) ;
+    stops = $test$plusargs("stops");
+    glitch = $test$plusargs("glitch");
+    if ($value$plusargs("fault=%s", fault)) ;
+`ifdef TIMED
+    // Annotate the layout's delays before anything moves, the top and each lane from its own file
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      $sdf_annotate({sdf_file, ".top.sdf"}, dut);
+      $sdf_annotate({sdf_file, ".u_lane0.sdf"}, dut.u_lane0);
+      $sdf_annotate({sdf_file, ".u_lane1.sdf"}, dut.u_lane1);
+      $sdf_annotate({sdf_file, ".u_lane2.sdf"}, dut.u_lane2);
+      $sdf_annotate({sdf_file, ".u_lane3.sdf"}, dut.u_lane3);
+      $sdf_annotate({sdf_file, ".u_lane4.sdf"}, dut.u_lane4);
+      $sdf_annotate({sdf_file, ".u_lane5.sdf"}, dut.u_lane5);
+      $sdf_annotate({sdf_file, ".u_lane6.sdf"}, dut.u_lane6);
+      $sdf_annotate({sdf_file, ".u_lane7.sdf"}, dut.u_lane7);
+    end else begin
+      $display("== switch-sim: no +sdf= given, the timed bench runs without delays");
+    end
+`endif
+  end
 
   // Multiplexer monitors
-  // Each one watches the OR output of a clock switch and the select at its own lane port. The
-  // kit's cell models have no delays and none is added, so every output edge falls in the time
-  // step of its source edge, and pulses are judged on the ideal clocks.
+  // Each one watches the OR output of a clock switch against the sequencer's select, so a lane's
+  // settling time includes the select's path to its port. Without delays every output edge falls
+  // in the time step of its source edge; with the layout's delays each monitor learns how late
+  // each source's edges reach its output.
   logic armed = 1'b0;
 
   switch_monitor #(.NAME("top")) u_top (
     .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut)), .sel_b (dut.sel_b), .armed (armed)
   );
   switch_monitor #(.NAME("u_lane0")) u_lane0 (
-    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane0)), .sel_b (dut.u_lane0.ctl_sel_b),
+    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane0)), .sel_b (dut.sel_b),
     .armed (armed)
   );
   switch_monitor #(.NAME("u_lane1")) u_lane1 (
-    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane1)), .sel_b (dut.u_lane1.ctl_sel_b),
+    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane1)), .sel_b (dut.sel_b),
     .armed (armed)
   );
   switch_monitor #(.NAME("u_lane2")) u_lane2 (
-    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane2)), .sel_b (dut.u_lane2.ctl_sel_b),
+    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane2)), .sel_b (dut.sel_b),
     .armed (armed)
   );
   switch_monitor #(.NAME("u_lane3")) u_lane3 (
-    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane3)), .sel_b (dut.u_lane3.ctl_sel_b),
+    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane3)), .sel_b (dut.sel_b),
     .armed (armed)
   );
   switch_monitor #(.NAME("u_lane4")) u_lane4 (
-    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane4)), .sel_b (dut.u_lane4.ctl_sel_b),
+    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane4)), .sel_b (dut.sel_b),
     .armed (armed)
   );
   switch_monitor #(.NAME("u_lane5")) u_lane5 (
-    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane5)), .sel_b (dut.u_lane5.ctl_sel_b),
+    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane5)), .sel_b (dut.sel_b),
     .armed (armed)
   );
   switch_monitor #(.NAME("u_lane6")) u_lane6 (
-    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane6)), .sel_b (dut.u_lane6.ctl_sel_b),
+    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane6)), .sel_b (dut.sel_b),
     .armed (armed)
   );
   switch_monitor #(.NAME("u_lane7")) u_lane7 (
-    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane7)), .sel_b (dut.u_lane7.ctl_sel_b),
+    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane7)), .sel_b (dut.sel_b),
     .armed (armed)
   );
 
@@ -160,9 +168,21 @@ module switch_tb;
   realtime stretch_b = 0.0;
   bit      lock_a = 1'b0;
   bit      lock_b = 1'b0;
+  bit      hold_a = 1'b0;
+  bit      hold_b = 1'b0;
   logic    lock_a_level = 1'b1;
   realtime lock_a_offset = 0.0;
   realtime lock_b_offset = 0.0;
+
+  // Delay from the running source's rising edge at the pin to the select change, [new source]
+  // It is 0 without delays and the top's clock tree and clock-to-output with them. Locks place
+  // the new source's edge NEAR_OFFSET from the select change once it is known.
+  realtime launch_delay [2] = '{0.0, 0.0};
+
+  // Return a time within one period, from 0 on
+  function automatic realtime wrap(input realtime value, input realtime period);
+    return value - period * $floor(value / period);
+  endfunction
 
   // Return the first time base + k * period at or after earliest
   function automatic realtime next_on_grid(input realtime base, input realtime period, input realtime earliest);
@@ -174,7 +194,11 @@ module switch_tb;
   initial begin : source_a
     realtime at;
     forever begin
-      if (lock_a) begin
+      if (hold_a && !clk_tdc_a) begin
+        // Stopped low: rise as soon as released
+        wait (!hold_a);
+        at = $realtime;
+      end else if (lock_a) begin
         // A takes lock_a_level at each clk_tdc_b rise plus the offset, and the other level 0.8 ns later
         at = next_on_grid(last_rise_b + lock_a_offset + (clk_tdc_a == lock_a_level ? HALF_B : 0.0), 2.0 * HALF_B,
                           last_edge_a + HALF_A);
@@ -196,7 +220,10 @@ module switch_tb;
   initial begin : source_b
     realtime at;
     forever begin
-      if (lock_b) begin
+      if (hold_b && !clk_tdc_b) begin
+        wait (!hold_b);
+        at = $realtime;
+      end else if (lock_b) begin
         // B toggles at clk_tdc_a rises plus the offset, at most once per 0.8 ns
         at = next_on_grid(last_rise_a + lock_b_offset, 2.0 * HALF_A, last_edge_b + HALF_B);
       end else begin
@@ -299,6 +326,7 @@ module switch_tb;
       end else begin
         b_to_a++;
       end
+      launch_delay[dut.sel_b] = $realtime - (dut.sel_b ? last_rise_a : last_rise_b);
       fork
         measure_request(dut.sel_b, $realtime);
       join_none
@@ -314,6 +342,16 @@ module switch_tb;
     logic    level_at_request;
     string   side;
 
+    if (stop_pending) begin
+      stop_pending = 1'b0;
+      stopped_switches++;
+      stopped_source : assert (restarted_at >= 0.0 && restarted_at < at) else begin
+        stop_errors++;
+        $error("the select came at %0.3f ns with clk_tdc_%s still stopped", at, to_b ? "b" : "a");
+      end
+      $display("== switch-sim: switch %0d comes %0.3f ns after clk_tdc_%s started again", switch_count,
+               at - restarted_at, to_b ? "b" : "a");
+    end
     level_at_request = to_b ? clk_tdc_b : clk_tdc_a;
     after_distance = at - (to_b ? last_edge_b : last_edge_a);
     if (to_b) begin
@@ -337,7 +375,7 @@ module switch_tb;
     if (distance <= NEAR) begin
       near_seen[to_b][rising] = 1'b1;
     end
-    #(13.0);
+    #(16.5);
     $display("== switch-sim: switch %0d, %s at %0.3f ns: request %0.3f ns %s a clk_tdc_%s %s, on the new source after %0.3f ns",
              switch_count, to_b ? "A to B" : "B to A", at, distance, side, to_b ? "b" : "a",
              rising ? "rise" : "fall", slowest_switch());
@@ -396,23 +434,67 @@ module switch_tb;
   end
 
   // Set up the idle source for the next request
-  // kind 0 is a random phase, 1 a request just before an edge and 2 just after one. Toward A,
-  // want_rise picks the edge; toward B the edge falls as the line's length decides.
+  // kind 0 is a random phase, 1 a request just before an edge and 2 just after one, 3 a random
+  // phase after a stop of the idle source. Toward A, want_rise picks the edge; toward B the edge
+  // falls as the line's length decides.
+
   task automatic prepare_switch(input logic to_b, input int kind, input bit want_rise);
-    if (kind == 0) begin
+    if (fault == "late" && to_b && a_to_b == 1 && !late_done) begin
+      late_done = 1'b1;
+      late_held = 1'b1;
+      hold_b = 1'b1;
+    end else if (kind == 3) begin
+      stop_pending = 1'b1;
+      restarted_at = -1.0;
+      stop_idle(to_b);
+    end else if (kind == 0) begin
       if (to_b) begin
         stretch_b = ($urandom % 1600) / 1000.0;
       end else begin
         stretch_a = ($urandom % 1000) / 1000.0;
       end
     end else if (to_b) begin
-      lock_b_offset = kind == 1 ? NEAR_OFFSET : 2.0 * HALF_A - NEAR_OFFSET;
+      lock_b_offset = wrap(launch_delay[1] + (kind == 1 ? NEAR_OFFSET : -NEAR_OFFSET), 2.0 * HALF_A);
       lock_b = 1'b1;
     end else begin
-      lock_a_offset = kind == 1 ? NEAR_OFFSET : 2.0 * HALF_B - NEAR_OFFSET;
+      lock_a_offset = wrap(launch_delay[0] + (kind == 1 ? NEAR_OFFSET : -NEAR_OFFSET), 2.0 * HALF_B);
       lock_a_level = want_rise;
       lock_a = 1'b1;
     end
+  endtask
+
+  // Fault late: start clk_tdc_b again LATE_STOP after the select changes
+  always @(posedge dut.sel_b) begin
+    if (late_held) begin
+      late_held = 1'b0;
+      $display("== switch-sim: fault late: clk_tdc_b stopped until %0.1f ns after the select", LATE_STOP);
+      #(LATE_STOP);
+      hold_b = 1'b0;
+    end
+  end
+
+  function automatic void hold_source(input logic which_b, input bit value);
+    if (which_b) begin
+      hold_b = value;
+    end else begin
+      hold_a = value;
+    end
+  endfunction
+
+  // Stop the idle source now, and start it again before the select changes
+  task automatic stop_idle(input logic which_b);
+    hold_source(which_b, 1'b1);
+    stopped_at = $realtime;
+    fork
+      begin
+        #(STOP_LENGTH + ($urandom % STOP_SPREAD));
+        hold_source(which_b, 1'b0);
+        restarted_at = $realtime;
+        stops_done++;
+        $display("== switch-sim: clk_tdc_%s stopped low from %0.3f ns to %0.3f ns", which_b ? "b" : "a",
+                 stopped_at, restarted_at);
+      end
+    join_none
   endtask
 
   // Plan
@@ -432,7 +514,7 @@ module switch_tb;
     int index;
     range = !range;
     index = range ? toward_b : toward_a;
-    kind = index % 2 == 0 ? 0 : 1 + (index / 2) % 2;
+    kind = index % 2 == 0 ? (stops && index == STOP_INDEX ? 3 : 0) : 1 + (index / 2) % 2;
     prepare_switch(range, kind, (index / 4) % 2 == 0);
     if (range) begin
       toward_b++;
@@ -441,6 +523,49 @@ module switch_tb;
     end
     bus_write(ADDR_CTRL, {30'd0, range, 1'b1});
   endtask
+
+  // Fault mixed
+  // The gates' enables are forced, so that the fault stays inside the lane whatever the netlist
+  // has between the top's select and the lane's port.
+  initial begin
+    #0;
+    if (fault == "mixed") begin
+      $display("== switch-sim: fault mixed: lane 7 stays on clk_tdc_a and reports clk_tdc_b");
+      force `GATE_A_ENA(dut.u_lane7) = 1'b1;
+      force `GATE_B_ENA(dut.u_lane7) = 1'b0;
+      @(posedge dut.sel_b);
+      force dut.u_lane7.st_clk_a = 1'b0;
+      force dut.u_lane7.st_clk_b = 1'b1;
+    end
+  end
+
+  // End the mixed case after its first line, which can't drain with lane 7 on the other clock
+  always @(source_errors) begin
+    if (fault == "mixed") begin
+      #100.0;
+      report(1'b1);
+      $finish(0);
+    end
+  end
+
+  // Glitch on clk_tdc_a in reset
+  // It falls in a low phase of the source, which rises again on its own time.
+  initial begin
+    #(GLITCH_AT);
+    if (glitch) begin
+      clk_tdc_a = 1'b1;
+      #(GLITCH_WIDTH);
+      clk_tdc_a = 1'b0;
+    end
+  end
+
+  // Progress of long runs
+  initial begin
+    forever begin
+      #2000.0;
+      $display("== switch-sim: %0.0f ns simulated, %0d switches", $realtime, switch_count);
+    end
+  end
 
   initial begin
     $display("== switch-sim: resets low for %0.0f ns with every clock running", RESET_LENGTH);
@@ -473,8 +598,8 @@ module switch_tb;
         continue;
       end
       planned++;
-      if (planned < 2 * SWITCHES || (!coverage_done() && extra < EXTRA_SWITCHES)) begin
-        if (planned >= 2 * SWITCHES) begin
+      if (planned < 2 * switches || (!coverage_done() && extra < EXTRA_SWITCHES && switches >= SWITCHES)) begin
+        if (planned >= 2 * switches) begin
           extra++;
         end
         request_next();
@@ -495,8 +620,11 @@ module switch_tb;
   end
 
   initial begin
-    #(TIME_LIMIT);
-    $display("== switch-sim: no end after %0.0f ns", TIME_LIMIT);
+    realtime limit;
+    limit = TIME_LIMIT;
+    if ($value$plusargs("time_limit=%f", limit)) ;
+    #(limit);
+    $display("== switch-sim: no end after %0.0f ns", limit);
     report(1'b0);
     $finish(0);
   end
@@ -514,25 +642,28 @@ module switch_tb;
     end
   endtask
 
+`define ALL_MONITORS(item) (u_top.item + u_lane0.item + u_lane1.item + u_lane2.item + u_lane3.item \
+  + u_lane4.item + u_lane5.item + u_lane6.item + u_lane7.item)
+`define EVERY_MONITOR(test) (u_top.test && u_lane0.test && u_lane1.test && u_lane2.test && u_lane3.test \
+  && u_lane4.test && u_lane5.test && u_lane6.test && u_lane7.test)
+
   task automatic report(input bit finished);
     int      pulse_checks;
     int      pulse_errors;
     int      settle_checks;
     int      settle_errors;
+    int      late_errors;
+    int      edge_errors;
+    int      level_errors;
     realtime shortest;
 
-    pulse_checks = u_top.pulse_checks + u_lane0.pulse_checks + u_lane1.pulse_checks + u_lane2.pulse_checks
-                   + u_lane3.pulse_checks + u_lane4.pulse_checks + u_lane5.pulse_checks + u_lane6.pulse_checks
-                   + u_lane7.pulse_checks;
-    pulse_errors = u_top.pulse_errors + u_lane0.pulse_errors + u_lane1.pulse_errors + u_lane2.pulse_errors
-                   + u_lane3.pulse_errors + u_lane4.pulse_errors + u_lane5.pulse_errors + u_lane6.pulse_errors
-                   + u_lane7.pulse_errors;
-    settle_checks = u_top.settle_checks + u_lane0.settle_checks + u_lane1.settle_checks + u_lane2.settle_checks
-                    + u_lane3.settle_checks + u_lane4.settle_checks + u_lane5.settle_checks
-                    + u_lane6.settle_checks + u_lane7.settle_checks;
-    settle_errors = u_top.settle_errors + u_lane0.settle_errors + u_lane1.settle_errors + u_lane2.settle_errors
-                    + u_lane3.settle_errors + u_lane4.settle_errors + u_lane5.settle_errors
-                    + u_lane6.settle_errors + u_lane7.settle_errors;
+    pulse_checks = `ALL_MONITORS(pulse_checks);
+    pulse_errors = `ALL_MONITORS(pulse_errors);
+    settle_checks = `ALL_MONITORS(settle_checks);
+    settle_errors = `ALL_MONITORS(settle_errors);
+    late_errors = `ALL_MONITORS(late_errors);
+    edge_errors = `ALL_MONITORS(edge_errors);
+    level_errors = `ALL_MONITORS(level_errors);
     shortest = u_top.shortest_pulse;
     shortest = u_lane0.shortest_pulse < shortest ? u_lane0.shortest_pulse : shortest;
     shortest = u_lane1.shortest_pulse < shortest ? u_lane1.shortest_pulse : shortest;
@@ -543,18 +674,39 @@ module switch_tb;
     shortest = u_lane6.shortest_pulse < shortest ? u_lane6.shortest_pulse : shortest;
     shortest = u_lane7.shortest_pulse < shortest ? u_lane7.shortest_pulse : shortest;
 
+    $display("== switch-sim: per multiplexer");
+    $display("== switch-sim:   %s", u_top.figures());
+    $display("== switch-sim:   %s", u_lane0.figures());
+    $display("== switch-sim:   %s", u_lane1.figures());
+    $display("== switch-sim:   %s", u_lane2.figures());
+    $display("== switch-sim:   %s", u_lane3.figures());
+    $display("== switch-sim:   %s", u_lane4.figures());
+    $display("== switch-sim:   %s", u_lane5.figures());
+    $display("== switch-sim:   %s", u_lane6.figures());
+    $display("== switch-sim:   %s", u_lane7.figures());
     bus_read(ADDR_LINES, data);
     tally("pulse width", pulse_checks > 0 && pulse_errors == 0,
           $sformatf("%0d phases, %0d short, shortest %0.3f ns", pulse_checks, pulse_errors, shortest));
     tally("settling", settle_checks > 0 && settle_errors == 0,
-          $sformatf("%0d samples, %0d wrong, longest %0.3f ns", settle_checks, settle_errors, longest_settle_now()));
+          $sformatf("%0d samples, %0d wrong (%0d late, %0d edges, %0d levels), longest %0.3f ns", settle_checks,
+                    settle_errors, late_errors, edge_errors, level_errors, longest_settle_now()));
     tally("one source at line start", source_checks > 0 && source_errors == 0,
           $sformatf("%0d lines, %0d mixed", source_checks, source_errors));
-    tally("switch count", a_to_b >= MIN_SWITCHES && b_to_a >= MIN_SWITCHES,
+    tally("switch count", a_to_b >= switches && b_to_a >= switches,
           $sformatf("%0d A to B, %0d B to A", a_to_b, b_to_a));
     tally("requests near edges", coverage_done(),
           $sformatf("A rise %0d, A fall %0d, B rise %0d, B fall %0d", near_seen[0][1], near_seen[0][0],
                     near_seen[1][1], near_seen[1][0]));
+    if (stops) begin
+      tally("stopped source", stopped_switches >= 2 && stop_errors == 0,
+            $sformatf("%0d switches after a stop of the new source, %0d with it still stopped", stopped_switches,
+                      stop_errors));
+    end
+    if (glitch) begin
+      tally("reset glitch", `EVERY_MONITOR(shortest_in_reset < GLITCH_WIDTH + 0.1) && pulse_errors == 0,
+            $sformatf("%0d phases before reset release, shortest %0.3f ns, none judged",
+                      `ALL_MONITORS(phases_in_reset), u_lane0.shortest_in_reset));
+    end
     tally("readout", trailers > 0 && readout_errors == 0 && data[15:0] == 16'(trailers),
           $sformatf("%0d trailers, %0d wrong, LINES %0d", trailers, readout_errors, data[15:0]));
     if (!finished) begin

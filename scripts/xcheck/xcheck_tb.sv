@@ -27,67 +27,9 @@ module xcheck_tb;
   localparam int STATUS_READY = 2;
   localparam int KINDS = 8;
 
-  logic              clk_tdc_a = 1'b0;
-  logic              clk_tdc_b = 1'b0;
-  logic              clk_rd = 1'b0;
-  logic              hclk = 1'b0;
-  logic              scan_clk = 1'b0;
-  logic              tdc_rst_n = 1'b0;
-  logic              rd_rst_n = 1'b0;
-  logic              hresetn = 1'b0;
-  logic [NPIX-1:0]   pix_valid = '0;
-  logic [8*NPIX-1:0] pix_bin = '0;
-  logic [NPIX-1:0]   pix_gate;
-  logic [31:0]       rd_data;
-  logic              rd_valid;
-  logic              rd_last;
-  logic              rd_ready = 1'b1;
-  logic              hsel = 1'b0;
-  logic [11:0]       haddr = '0;
-  logic [1:0]        htrans = '0;
-  logic              hwrite = 1'b0;
-  logic [2:0]        hsize = 3'd2;
-  logic [31:0]       hwdata = '0;
-  logic [31:0]       hrdata;
-  logic              hreadyout;
-  logic              hresp;
-  logic              irq;
-  logic [CHAINS-1:0] scan_out;
-
-  hcmp dut (
-    .clk_tdc_a (clk_tdc_a),
-    .clk_tdc_b (clk_tdc_b),
-    .clk_rd    (clk_rd),
-    .hclk      (hclk),
-    .scan_clk  (scan_clk),
-    .tdc_rst_n (tdc_rst_n),
-    .rd_rst_n  (rd_rst_n),
-    .hresetn   (hresetn),
-    .pix_valid (pix_valid),
-    .pix_bin   (pix_bin),
-    .pix_gate  (pix_gate),
-    .rd_data   (rd_data),
-    .rd_valid  (rd_valid),
-    .rd_last   (rd_last),
-    .rd_ready  (rd_ready),
-    .hsel      (hsel),
-    .haddr     (haddr),
-    .htrans    (htrans),
-    .hwrite    (hwrite),
-    .hsize     (hsize),
-    .hburst    (3'd0),
-    .hprot     (4'd0),
-    .hwdata    (hwdata),
-    .hready    (1'b1),
-    .hrdata    (hrdata),
-    .hreadyout (hreadyout),
-    .hresp     (hresp),
-    .irq       (irq),
-    .scan_mode (1'b0),
-    .scan_en   (1'b0),
-    .scan_in   ('0),
-    .scan_out  (scan_out)
-  );
+  // Ports, every input at rest at time zero
+`define HCMP_INPUTS_AT_REST
+  `include "hcmp_ports.svh"
 
   // Clocks at the specification's periods, at unrelated phases
   always #(HALF_A) clk_tdc_a = !clk_tdc_a;
