@@ -1,16 +1,16 @@
 Kurtatsch-HCMP integration notes
 ================================
 
-Kurtatsch-HCMP is the histogram accumulator and bit-plane compressor of a stacked SPAD direct time-of-flight sensor. You place it on the logic die as one hard block, ``hcmp``, in ASAP7. It takes the events of 64 macro-pixels from the pixel die on its north edge and sends each coded line on a 32-bit readout stream on its south edge, beside its AHB-Lite registers and its clock pins. Inside, eight instances of the hardened lane ``hcmp_lane`` stand in a row under a strip of top rows along the north edge, and the top's own logic lies in a strip along the south edge, with each lane's staging memory in a notch in the lane's south-west corner. It is built for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+Kurtatsch-HCMP is the histogram accumulator and bit-plane compressor of a stacked SPAD direct time-of-flight sensor. You place it on the logic die as one hard block, ``hcmp``, in ASAP7. It takes the events of 64 macro-pixels from the pixel die on its north edge and sends each coded line on a 32-bit readout stream on its south edge, beside its AHB-Lite registers and its clock pins. Inside, eight instances of the hardened lane ``hcmp_lane`` stand in a row and abut, under a strip of top rows along the north edge. The top's own logic lies in a strip along the south edge, and each lane's staging memory stands in a notch in the lane's south-west corner, 0.24 um clear of the notch's west edge. The block is built for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-The lane is signed off and the top is not (see `Estimates and open items`_). Every figure in this guide names the run that made it. The figures in this guide come from the hand-off of lane run 8 and top run 13, before the lanes were widened to 69.12 um and abutted (die 556.416 x 187.380 um in top run 14). The README gives the figures of lane run 9 and top run 14.
+Neither level is signed off yet, and the top still has open items (see `Estimates and open items`_). Every figure in this guide names the run that made it.
 
 Views
 -----
 
 ``make handoff`` builds the views of both levels from the final layouts, without running the flow again, into ``build/handoff/hcmp/`` and ``build/handoff/hcmp_lane/``. ``build/handoff/manifest.tsv`` lists every file with its level, corner, mode, size and SHA-256 checksum. When you receive a hand-off, ``make handoff-check HANDOFF_DIR=...`` reads every view back and compares each file with the manifest.
 
-.. list-table:: Hand-off views (hand-off of lane run 8 and top run 13)
+.. list-table:: Hand-off views (hand-off of lane run 9 and top run 14)
    :header-rows: 1
 
    * - File
@@ -18,28 +18,28 @@ Views
      - Size
    * - ``hcmp.gds``, ``hcmp_lane.gds``
      - layout, the top's with its lanes in it
-     - 95.5 MB, 48.2 MB
+     - 96.9 MB, 48.3 MB
    * - ``hcmp.lef``, ``hcmp_lane.lef``
      - abstract with pins, supply pins and obstructions
-     - 136 kB, 38 kB
+     - 141 kB, 37 kB
    * - ``hcmp_MODE_CORNER.lib``
      - timing view of the top, one for each mode and corner (9)
-     - 0.56 MB each
+     - 0.56 to 0.57 MB each
    * - ``hcmp_lane_CORNER.lib``
      - timing view of the lane, all three modes in one view (3)
      - 0.51 MB each
    * - ``hcmp.v``, ``hcmp_lane.v``
      - gate-level netlist, the top's with eight instances of ``hcmp_lane``
-     - 2.7 MB, 3.3 MB
+     - 2.6 MB, 3.3 MB
    * - ``hcmp.pg.v``, ``hcmp_lane.pg.v``
      - the same netlist with ``VDD`` and ``VSS`` connected to every cell, lane and memory
-     - 3.3 MB, 4.1 MB
+     - 3.2 MB, 4.1 MB
    * - ``LEVEL_CORNER.spef``
      - extracted parasitics (3 for each level)
-     - 44.2 MB top, 51.7 MB lane
+     - 44.2 MB top, 51.8 MB lane
    * - ``LEVEL_MODE_CORNER.sdc``
      - constraints of each mode at each corner, with the clock insertion of that mode (9 for each level)
-     - 0.35 to 0.38 MB top, 0.09 to 0.10 MB lane
+     - 0.35 to 0.39 MB top, 0.09 to 0.10 MB lane
 
 .. list-table:: Corners
    :header-rows: 1
@@ -66,21 +66,21 @@ Pins
 
 Every signal pin is a shape on M5 at the die's north or south edge. Each pixel pin stands straight above the lane pin that it feeds, so the pins of pixel *k* lie above lane *k* / 8.
 
-.. list-table:: Outline (top run 13)
+.. list-table:: Outline (top run 14)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - die
-     - 523.152 x 204.120 um
+     - 556.416 x 187.380 um
    * - lane *i*, lower left corner
-     - x = 1.728 + 65.232 *i* um, y = 16.74 um
+     - x = 1.728 + 69.12 *i* um, y = 16.2 um, with no gap between lanes
    * - lane outline
-     - 63.072 x 185.220 um, with a notch of 21.06 x 43.2 um in its south-west corner
+     - 69.120 x 169.020 um, with a notch of 21.06 x 43.2 um in its south-west corner
    * - signal pin shape
      - 0.024 x 0.24 um on M5
 
-.. list-table:: Pin positions, x from the die's west edge (top run 13)
+.. list-table:: Pin positions, x from the die's west edge (top run 14)
    :header-rows: 1
 
    * - Pins
@@ -88,38 +88,40 @@ Every signal pin is a shape on M5 at the die's north or south edge. Each pixel p
      - x (um)
    * - ``pix_valid[63:0]``, ``pix_bin[511:0]``, ``pix_gate[63:0]``
      - north
-     - 2.32 to 520.81, those of pixels 8 *i* to 8 *i* + 7 over lane *i*
+     - 2.36 to 554.03, those of pixels 8 *i* to 8 *i* + 7 over lane *i*
    * - ``scan_mode``, ``scan_en``
      - south
-     - 5.92, 12.35
+     - 6.16, 13.07
    * - ``scan_in``, ``scan_out`` of lanes 0 to 3 (bits 0 to 15)
      - south
-     - 18.73 to 217.36
+     - 19.98 to 233.77
    * - ``rd_rst_n``, ``rd_valid``, ``rd_last``, ``rd_ready``, ``rd_data[31:0]``
      - south
-     - 222.06 to 257.10
+     - 238.72 to 273.71
    * - ``tdc_rst_n``
      - south
-     - 258.06
+     - 274.72
    * - ``clk_rd``, ``clk_tdc_a``, ``scan_clk``, ``clk_tdc_b``, ``hclk``
      - south
-     - 259.60, 260.56, 261.56, 262.57, 263.58
+     - 276.20, 277.21, 278.22, 279.23, 280.19
    * - ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``haddr``, ``hwdata``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
      - south
-     - 265.07 to 356.08, in that order
+     - 281.68 to 372.73, in that order
    * - ``scan_in``, ``scan_out`` of lanes 4 to 7 (bits 16 to 31)
      - south
-     - 359.63 to 502.09
+     - 376.43 to 533.48
    * - ``scan_in``, ``scan_out`` of the top's chains (bits 32 to 35)
      - south
-     - 424.76 to 518.41
+     - 448.24 to 551.44
+
+East of ``irq`` the scan inputs of lanes 4 to 7 come first, then the top's scan inputs, and then the scan outputs in the same order.
 
 Supplies
 --------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, with no power switch. Its supply pins are vertical M7 straps over the whole die's height, and you connect them from M8. Under them the top's grid joins each lane's M6 straps and each staging memory's M4 pins.
 
-.. list-table:: Supply pins and power (lane run 8, top run 13)
+.. list-table:: Supply pins and power (lane run 9, top run 14)
    :header-rows: 1
 
    * - Quantity
@@ -127,15 +129,15 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, with no power switch
    * - M7 strap width
      - 0.544 um
    * - M7 strap pitch of each net
-     - 10.8 um, ``VSS`` 0.864 um west of ``VDD``
+     - 5.4 um, ``VSS`` 0.864 um west of ``VDD``
    * - ``VDD`` pin shapes on M7
-     - 55
+     - 102
    * - ``VSS`` pin shapes on M7
-     - 48
+     - 103
    * - Power at TT on the sustained workload, whole block (estimate)
-     - 548.9 mW
+     - 549.1 mW
    * - of which each lane (estimate)
-     - 62.67 mW
+     - 62.6 mW
 
 The specification allows 3% static drop on each rail. The block uses all of it: 2% belongs to the lane's grid and 1% to the top's grid, since their drops add. Both analyses take the supply pins as ideal sources, so the chip's grid must deliver ``VDD`` and ``VSS`` to the M7 straps with no drop that the block would have to absorb. Any drop of the chip's grid comes on top of the figures below and belongs to the chip's own budget.
 
@@ -149,16 +151,14 @@ The specification allows 3% static drop on each rail. The block uses all of it: 
      - Run
    * - lane, from its M6 pins
      - 2%
-     - 1.02% (7.14 mV)
-     - 1.47% (10.3 mV)
-     - lane run 8
+     - 1.36% (9.49 mV)
+     - 1.22% (8.54 mV)
+     - lane run 9
    * - top, from its M7 pins to the lanes' pins and the top's cells
      - 1%
-     - 1.28% (8.97 mV)
-     - 1.09% (7.66 mV)
-     - top run 13
-
-The top's drop misses its 1% on both rails, with the worst point inside lane 0.
+     - 0.78% (5.49 mV)
+     - 0.75% (5.22 mV)
+     - top run 14
 
 Clocks
 ------
@@ -185,11 +185,11 @@ Clocks
      - 10 ns
      - scan shift only (``shift`` mode)
 
-Nine glitch-free multiplexers, one in each lane and one in the top, pass ``clk_tdc_a`` or ``clk_tdc_b`` to the lanes and the top's TDC logic, which form one synchronous domain. Behind a test multiplexer, ``scan_clk`` replaces every clock in test mode.
+Nine glitch-free multiplexers, one in each lane and one in the top, pass ``clk_tdc_a`` or ``clk_tdc_b`` to the lanes and the top's TDC logic, which form one synchronous domain. Behind a test multiplexer, ``scan_clk`` replaces every clock in test mode. The three TDC-side clocks enter at the middle of the south edge and run in matched trunks along the south strip to the nine multiplexers. The top's own multiplexer drives a trunk of the same shape to eight taps, one over each lane's part of the strip.
 
 The table gives the insertion from each clock pin to the clock pins of the registers and memories behind it, rising edge, on the final layout with extracted parasitics. It is measured with the drive that sign-off assumes at the pin (``BUFx4_ASAP7_75t_R``) and without derates. Each constraint file repeats the rows of its mode. Port delays count from the mean clock arrival at the block's registers, so you balance the chip's registers that exchange data with the block to the mean insertion of the pin that clocks them. The timing views' clock tree paths count from an ideal edge at the pin, without that drive, so they differ a little from the table.
 
-.. list-table:: Clock insertion in ps, min / mean / max (hand-off of lane run 8 and top run 13)
+.. list-table:: Clock insertion in ps, min / mean / max (hand-off of lane run 9 and top run 14)
    :header-rows: 1
 
    * - Pin
@@ -201,72 +201,118 @@ The table gives the insertion from each clock pin to the clock pins of the regis
    * - ``clk_tdc_a``, behind the multiplexers
      - ``short``
      - 35,543
-     - 490.2 / 553.1 / 731.3
-     - 362.4 / 428.5 / 579.6
-     - 293.9 / 360.4 / 497.9
+     - 408.4 / 447.9 / 480.0
+     - 311.9 / 351.4 / 377.2
+     - 261.1 / 299.5 / 321.6
    * - ``clk_tdc_b``, behind the multiplexers
      - ``long``
      - 35,543
-     - 491.1 / 542.8 / 732.2
-     - 363.8 / 420.3 / 580.9
-     - 295.5 / 353.6 / 499.6
+     - 403.7 / 445.7 / 474.9
+     - 308.1 / 348.6 / 371.1
+     - 257.5 / 296.3 / 314.9
    * - ``clk_tdc_a``, the multiplexers' own flops
      - ``short``
      - 47
-     - 105.9 / 568.7 / 667.5
-     - 87.2 / 450.2 / 530.6
-     - 78.0 / 384.7 / 454.3
+     - 59.0 / 534.9 / 624.0
+     - 44.8 / 422.0 / 493.5
+     - 38.0 / 360.2 / 421.9
+   * - ``clk_tdc_a``, the multiplexers' own flops
+     - ``long``
+     - 7
+     - 59.0 / 59.4 / 59.8
+     - 44.8 / 45.2 / 45.6
+     - 38.0 / 38.4 / 38.8
    * - ``clk_tdc_b``, the multiplexers' own flops
      - ``long``
      - 45
-     - 91.4 / 230.3 / 250.5
-     - 73.6 / 185.0 / 202.1
-     - 65.0 / 160.7 / 176.0
+     - 58.2 / 207.0 / 228.5
+     - 43.8 / 164.7 / 182.2
+     - 36.7 / 142.5 / 157.8
+   * - ``clk_tdc_b``, the multiplexers' own flops
+     - ``short``
+     - 5
+     - 58.2 / 58.3 / 58.4
+     - 43.8 / 43.9 / 44.0
+     - 36.7 / 36.8 / 37.0
    * - ``clk_rd``
      - ``short``, ``long``
      - 59
-     - 267.9 / 269.1 / 270.2
-     - 198.2 / 199.3 / 200.5
-     - 160.0 / 161.3 / 162.6
+     - 237.5 / 240.0 / 241.9
+     - 174.6 / 177.3 / 179.0
+     - 140.4 / 143.3 / 144.9
    * - ``hclk``
      - ``short``, ``long``
      - 225
-     - 219.0 / 230.0 / 235.4
-     - 157.9 / 167.5 / 172.9
-     - 124.5 / 133.2 / 138.5
+     - 219.4 / 229.2 / 236.4
+     - 158.8 / 167.7 / 174.6
+     - 125.2 / 133.5 / 140.2
    * - ``scan_clk``
      - ``shift``
      - 35,827
-     - 264.4 / 491.1 / 703.4
-     - 203.3 / 391.8 / 566.9
-     - 169.2 / 337.6 / 493.2
+     - 202.2 / 407.3 / 440.2
+     - 156.8 / 321.7 / 347.9
+     - 130.6 / 275.8 / 298.1
    * - lane's ``clk_tdc_a``, from the lane's pin
      - ``short``
      - 4,002
-     - 381.4 / 397.5 / 421.7
-     - 285.6 / 299.3 / 316.1
-     - 232.7 / 245.1 / 259.4
+     - 292.2 / 311.8 / 336.8
+     - 223.7 / 239.9 / 258.2
+     - 185.8 / 200.3 / 214.8
    * - lane's ``clk_tdc_b``, from the lane's pin
      - ``long``
      - 4,002
-     - 375.8 / 391.9 / 416.1
-     - 281.9 / 295.6 / 312.3
-     - 229.8 / 242.1 / 256.4
+     - 290.9 / 310.6 / 335.5
+     - 222.9 / 239.1 / 257.4
+     - 185.1 / 199.5 / 214.1
    * - lane's ``scan_clk``, from the lane's pin
      - ``shift``
      - 4,002
-     - 289.7 / 305.7 / 329.9
-     - 218.8 / 232.5 / 249.3
-     - 179.6 / 192.0 / 206.2
+     - 254.8 / 274.5 / 299.4
+     - 196.0 / 212.2 / 230.5
+     - 163.4 / 177.9 / 192.4
 
-The specification limits the insertion to 600 ps and the skew to 100 ps across lanes and top. The whole block misses both. In the table the spread behind the multiplexers is about 240 ps at SS, while a lane alone stays within 40 ps.
+The specification limits the insertion to 600 ps and the skew to 100 ps over the flops and memories behind the nine multiplexers, across lanes and top. The multiplexers' own flops lie outside that domain and are timed as the select crossing. With the 5% derate of sign-off, ``make LEVEL=hcmp clock-check`` on top run 14 finds the whole block within both limits in every mode and corner. Without derates, the spread behind the multiplexers in the table above is 71.6 ps at SS, and a lane alone stays within 45 ps.
+
+.. list-table:: Insertion and skew in ps behind the multiplexers, with the 5% derate (top run 14, lane run 9)
+   :header-rows: 1
+
+   * - Scope
+     - Mode
+     - Corner
+     - Insertion
+     - Skew
+   * - whole block
+     - ``short``
+     - SS
+     - 504.0
+     - 75.2
+   * - whole block
+     - ``long``
+     - SS
+     - 498.7
+     - 74.8
+   * - whole block
+     - ``short``
+     - TT
+     - 396.1
+     - 68.6
+   * - whole block
+     - ``short``
+     - FF
+     - 337.7
+     - 63.6
+   * - lane alone
+     - ``short``
+     - SS
+     - 353.6
+     - 46.9
 
 Clock switch
 ------------
 
 Software selects the range in ``CTRL.RANGE``, and the block's sequencer switches only between lines. It sends the new select to all nine multiplexers and starts the next line only when all nine report the new source. Each multiplexer stops the old clock during its low phase and starts the new one, so no output pulse is shorter than 500 ps, and it settles on the new source within eight cycles of the slower clock (12.8 ns). Both TDC clocks must run while a switch is in progress, because each source's enable passes through two flops on the other source. The multiplexers come out of reset on ``clk_tdc_a``.
 
-.. list-table:: Clock-switch simulation of both final netlists (lane run 8, top run 13)
+.. list-table:: Clock-switch simulation without delays, on the final netlists of lane run 8 and top run 13 (not run on lane run 9 and top run 14)
    :header-rows: 1
 
    * - Item
@@ -279,6 +325,8 @@ Software selects the range in ``CTRL.RANGE``, and the block's sequencer switches
      - 9.246 ns
    * - line starts with all nine multiplexers on one source
      - 24 of 24
+
+With the delays of the same layouts, the low phase of ``clk_tdc_a`` at each lane multiplexer's output is about 468 ps at SS in steady state, because its falling edges reach the lanes 28 to 33 ps after its rising ones. No phase made by a switch was shorter than that (timed clock-switch simulation of lane run 8 and top run 13).
 
 Resets
 ------
@@ -306,7 +354,7 @@ Scan
 
 The block has 36 muxed-D chains, each inside one clock tree. You shift them with ``scan_mode`` and ``scan_en`` high, ``clk_tdc_a`` and ``clk_tdc_b`` held low, and ``scan_clk`` at up to 100 MHz. ``scan_mode`` high with ``scan_en`` low runs every flop on ``scan_clk`` for capture. The reset synchronizers and the multiplexers' select flops are left out of the chains.
 
-.. list-table:: Chains (lane run 8, top run 13)
+.. list-table:: Chains (lane run 9, top run 14)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bits
@@ -330,7 +378,7 @@ The block has 36 muxed-D chains, each inside one clock tree. You shift them with
      - ``clk_rd`` tree
      - 55
 
-A load of the longest chain therefore takes 1,757 cycles of ``scan_clk``. The shift simulation passed on every chain of both final netlists and of the whole block (``make signoff`` of lane run 8 and top run 13).
+A load of the longest chain therefore takes 1,757 cycles of ``scan_clk``. The shift simulation passed 8 of 8 items at each level on the final netlists of lane run 9 and top run 14. The flat simulation of the whole block, with the lanes' chains and the top's together, was not run on them.
 
 Port budgets
 ------------
@@ -399,7 +447,7 @@ The lane's own abstract blocks M1 to M5 over its notched outline, which it also 
 How the views were checked
 --------------------------
 
-``make handoff`` read every view back in the hand-off of lane run 8 and top run 13, and all 264 items passed. Every Liberty view holds the netlist's ports and setup and clock-to-output arcs against each clock pin of its mode, and its mean clock-to-output falls from SS to TT to FF. Every abstract has the die's size, a pin for every port and both supply pins. The netlist, parasitics and constraints of each level, mode and corner load in one timer without a warning. With the lane by its view at the top, that timer gives the same worst setup and hold slack as sign-off in all 18 cases, for example +28.2 ps setup in the lane and -99.2 ps setup in the top at SS in ``short``.
+``make handoff`` read every view back in the hand-off of lane run 9 and top run 14, and all 264 items passed. Every Liberty view holds the netlist's ports and setup and clock-to-output arcs against each clock pin of its mode, and its mean clock-to-output falls from SS to TT to FF. Every abstract has the die's size, a pin for every port and both supply pins. The netlist, parasitics and constraints of each level, mode and corner load in one timer without a warning. With the lane by its view at the top, that timer gives the same worst setup and hold slack as sign-off in all 18 cases, for example +2.6 ps setup in the lane and +18.2 ps setup in the top at SS in ``short``.
 
 Estimates and open items
 ------------------------
@@ -411,38 +459,35 @@ The following rest on estimates:
 * ASAP7 has one set of extraction rules, so the three parasitics files of a level are one extraction, and only the cells differ between corners.
 * The kit's Verilog cell models have no supply pins, so a simulation of the netlist with supplies needs models that have them.
 
-The top is not signed off. Sign-off of top run 13 and the project's own checks on the same layout leave these open:
+The lane's sign-off of lane run 9 passed every check but the record, which failed because the setup slack and wire length had moved more than 2% from the row of lane run 8. The record was then renewed from the same layout. A full lane run against the renewed record, which would sign the lane off, has not finished yet.
+
+The top is not signed off. Sign-off of top run 14 and the project's own checks on the same layout leave these open:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (top run 13)
+     - Figure (top run 14)
      - Limit
-   * - setup at SS in ``short``
-     - -99.2 ps on 577 endpoints
-     - 0 ps
-   * - setup at SS in ``short``, top and lanes timed flat
-     - -102.2 ps on 605 endpoints
-     - 0 ps
-   * - hold at FF
-     - -4.1 ps on 1 endpoint
+   * - hold at FF, every mode
+     - -0.5 ps on 1 endpoint (``u_coder.word[28]_reg`` to ``u_coder.next_plane[156]_reg``)
      - 0 ps
    * - output hold in ``shift``
-     - -100.9 ps on 69 of 169 ports
+     - -39.6 ps at SS, -44.2 ps at TT, -49.3 ps at FF (``irq``), on 47 to 69 of 169 ports
      - 0 ps
-   * - insertion and skew of the whole block at SS, with the 5% derate
-     - 767.9 ps and 253.2 ps
-     - 600 ps and 100 ps
+   * - top and lanes timed flat
+     - setup -3.9 ps at SS in ``short`` on 1 endpoint (``u_seq.seed[7]_reg`` into lane 0), output hold in ``shift`` -65.4 to -73.8 ps
+     - 0 ps
+   * - slew at SS
+     - 3 pins (2 at TT and FF): 701 ps and 487 ps at the first flops of the top's scan chains 32 and 35, and 328 ps on one read-chain pin
+     - the cells' limits, 320 ps at the two scan flops
    * - clock slew at TT
-     - 121.7 ps on 26 pins
+     - 60.4 ps on 3 of 3,815 pins (coder flops behind an LVT copy of a clock gate)
      - 60 ps
-   * - slew on the ``scan_mode`` buffer's net and the copied clock gates' test enables
-     - up to 2.43 ns at SS
-     - the cells' limits
-   * - static drop of the top's grid
-     - 1.28% on ``VDD``, 1.09% on ``VSS``
-     - 1%
-   * - outline
-     - 523.152 x 204.120 um (2.56 : 1)
-     - about 3 : 1
+   * - macro overlap in the sign-off tool
+     - 8 overlaps, one at each lane's notch
+     - no overlap
+
+In ``shift`` every tree runs on ``scan_clk``, and the ``clk_rd`` and ``hclk`` trees reach their flops about 290 ps before the TDC tree, whose mean the port budgets count from. The outputs launched from the early trees therefore miss hold against the tester's strobe. The top's own scan inputs are held low by case analysis in every functional mode, so no repair saw their nets.
+
+The macro overlap is a fault of the tool. It compares bounding boxes, so it counts each staging memory in its lane's notch as an overlap. The project's own check compares the lanes' notched outlines instead and finds no overlap on the final layout. Because of it, the sign-off tool can give the top no better verdict than SIGNOFF OPEN. The sign-off record has no row for the top yet, and the row is written once the top passes.

@@ -326,4 +326,6 @@ Each row is one run that decided something. Up to placement, slack is at the slo
    * - ``make LEVEL=hcmp clock-check``, ``flat-timing``, ``final-targets`` on top run 14 after the ECO
      - 670bd44
      - 18 passed (504.0 ps and 75.2 ps at SS); 110 passed, 7 failed; 35 of 35
-
+   * - ``make switch-sim-timed`` and ``switch-sim-timed-negative`` on lane run 8 and top run 13 (``switch_sim_timed.rst``)
+     - the bench of ab6eb61
+     - SS and FF 7 of 7 each, shortest phase 0.467 ns (SS, against 0.467 ns allowed), longest settling 9.361 ns (FF), in 109 min; negative cases 5 of 5 in 51 min

@@ -1,88 +1,164 @@
-Timed clock switch simulation
-=============================
+Timed clock-switch simulation, lane run 8 and top run 13
+========================================================
 
-``make switch-sim-timed`` on lane run 8 and top run 13 (lane netlist ``b4c4c50b``, top netlist ``e9f2df83``, the layouts then in ``build/signoff``), the bench of ``scripts/switch_sim`` as of 16:48 on 26 Dec. Both levels' final netlists with SDF written by OpenSTA from each corner's Liberty and the layouts' parasitics, one Icarus run at SS (larger value of each triple) and one at FF (smaller), side by side. How the inputs are made is in ``scripts/switch_sim/README.rst``.
+The clock-switch bench ran on the final netlists of lane run 8 and top run 13 with the delays of their layouts, one run at SS and one at FF (``make switch-sim-timed`` with the bench and scripts of ab6eb61, on copies of ``build/signoff/hcmp_lane`` and ``build/signoff/hcmp`` with lane netlist ``b4c4c50b`` and top netlist ``e9f2df83``). The SDF of each corner came from one OpenSTA session that read both levels and their parasitics. Each run made twelve switches each way, requested near all four source edges and at random phases, and stopped the idle source for 105 ns during the line before the fifth switch of each direction. Both runs passed every item::
 
-Annotation
-----------
+   == switch-sim-timed: annotation of .../SS.*.sdf passed: 229432 cells with 503088 arcs sent and none refused, 322270 of 322270 interconnects annotated
+   == switch-sim-timed SS: pulse width              passed  163193 phases, 0 short, shortest 0.467 ns
+   == switch-sim-timed SS: settling                 passed  319573 samples, 0 wrong (0 late, 0 edges, 0 levels), longest 9.297 ns
+   == switch-sim-timed SS: one source at line start passed  24 lines, 0 mixed
+   == switch-sim-timed: done in 6539 s, logs in .../switch_timed
+   18 passed, 0 failed
 
-Both runs: 229,432 cells with 503,088 arcs sent and none refused. 322,270 wires at SS and 316,203 at FF annotated, every one sent; the other 299,726 and 305,793 wires of the 621,996 are under 0.5 ps and stay 0 at the 1 ps precision. 852 (SS) and 826 (FF) wires cross a lane boundary and are annotated from the lane's port. Every cell whose model has a timing path has its SDF entry (229,432 of 229,432, checked at SS).
+The whole command took 109 minutes at one thread per corner. About 70 minutes of it is Icarus annotating the SDF, which looks every name up by a linear search of a scope of some 26,000 cells. The simulation of 11 us took about 35 minutes.
 
 Results
 -------
 
-32 switches, 16 each way: 24 planned and 8 more looking for the near-edge cases. The fifth switch of each direction came after its source had been stopped for 105 ns; the select came 241 ns (to B) and 449 ns (to A) after it started again. Pulse width, settling, one source at every one of 32 line starts, switch count, stopped source and readout (32 trailers) passed at both corners; 6 passed, 1 failed at each.
+Settling runs from the sequencer's select change to the first rising edge of the new source at the multiplexer's output. The phase allowed is 500 ps less the larger difference between a source's rising and falling latency to that output.
 
-.. list-table:: Per multiplexer: shortest phase and longest settling (select change at the multiplexer's port to the first rising edge of the new source), ns
+.. list-table::
    :header-rows: 1
 
    * - Multiplexer
-     - SS phase
-     - SS settling
-     - FF phase
-     - FF settling
+     - SS shortest phase (ns)
+     - SS phase allowed (ns)
+     - SS longest settling (ns)
+     - FF shortest phase (ns)
+     - FF phase allowed (ns)
+     - FF longest settling (ns)
    * - top
      - 0.490
+     - 0.488
      - 8.745
      - 0.496
-     - 9.071
+     - 0.494
+     - 9.085
    * - ``u_lane0``
      - 0.468
-     - 9.091
+     - 0.468
+     - 9.291
      - 0.482
-     - 9.323
+     - 0.482
+     - 9.354
    * - ``u_lane1``
      - 0.468
-     - 9.091
+     - 0.468
+     - 9.291
      - 0.483
-     - 9.323
+     - 0.483
+     - 9.354
    * - ``u_lane2``
      - 0.468
-     - 9.092
+     - 0.468
+     - 9.292
      - 0.481
-     - 9.325
+     - 0.481
+     - 9.356
    * - ``u_lane3``
      - 0.467
-     - 9.094
+     - 0.467
+     - 9.294
      - 0.481
-     - 9.326
+     - 0.481
+     - 9.357
    * - ``u_lane4``
      - 0.472
-     - 9.096
+     - 0.471
+     - 9.296
      - 0.487
-     - 9.330
+     - 0.485
+     - 9.361
    * - ``u_lane5``
      - 0.472
-     - 9.094
+     - 0.471
+     - 9.296
      - 0.486
-     - 9.335
+     - 0.485
+     - 9.361
    * - ``u_lane6``
      - 0.472
-     - 9.095
+     - 0.472
+     - 9.297
      - 0.486
-     - 9.332
+     - 0.485
+     - 9.358
    * - ``u_lane7``
      - 0.472
-     - 9.095
+     - 0.472
+     - 9.297
      - 0.485
-     - 9.332
+     - 0.485
+     - 9.358
 
-Every settling is within the 12.8 ns of eight ``clk_tdc_b`` cycles. The shortest phases are not from the switches: they are the steady low phase of ``clk_tdc_a``, whose falling edges reach the lanes' multiplexers 28 to 33 ps later than its rising edges at SS (13 to 19 ps at FF; top 10 and 4 ps). Latencies of ``clk_tdc_a`` to the multiplexer outputs are 0.270 to 0.301 ns rising and 0.298 to 0.334 ns falling in the lanes and 0.119/0.129 ns at the top at SS, 0.172 to 0.219 ns in the lanes at FF. Against the specification's 500 ps read literally, every lane output fails in every ``clk_tdc_a`` cycle at both corners. The monitor therefore allows each multiplexer its own steady-state distortion (phases allowed down to 0.467 to 0.488 ns at SS, 0.481 to 0.494 ns at FF) and no phase went under it.
+Every shortest phase is a steady ``clk_tdc_a`` phase, not one made by a switch. In the lanes ``clk_tdc_a`` reaches the output 270 to 301 ps after its rising pin edge and 298 to 334 ps after its falling one at SS, so its low phases arrive 28 to 33 ps short. The bench therefore judges each output against 500 ps less that difference, which it learns from the output itself. A pulse made by a switch would be shorter by far: with the interlock broken, the shortest phase was 118 ps (see below). The longest settling is 9.36 ns, 3.4 ns inside the 12.8 ns of eight ``clk_tdc_b`` cycles.
 
-Failed: ``requests near edges`` (SS: one request within 50 ps of an ``A`` rise and of a ``B`` rise, FF: an ``A`` rise and an ``A`` fall). The bench places requests by the ports' clocks and ``dut.sel_b``; with delays the select reaches ``dut.sel_b`` 0.003 to 0.40 ns from a port edge, because the sequencer's flop and the trees add delays of their own, so the four cases are not all placed. Placing them needs the select's arrival at each switch's synchronizer measured against the clock at that flop.
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Run
+     - Shortest phase (ns)
+     - Longest settling (ns)
+     - Result
+   * - ``make switch-sim``, the same netlists without delays
+     - 0.500
+     - 9.246
+     - 6 passed, 0 failed, 1,355 s
+   * - timed, SS
+     - 0.467
+     - 9.297
+     - 7 passed, 0 failed
+   * - timed, FF
+     - 0.481
+     - 9.361
+     - 7 passed, 0 failed
+
+Near-edge requests
+------------------
+
+The run before it on the same layouts, with an earlier version of the bench, failed one item at each corner::
+
+   == switch-sim-timed SS: requests near edges      FAILED  A rise 1, A fall 0, B rise 1, B fall 0
+
+The bench ties the idle source's edges to the running source's rising edges at the pins, so that the select lands 20 ps from an edge of the new source. With delays the select leaves the sequencer a clock-tree delay and a clock-to-output delay after the pin edge that launches it, so the requests missed the edges even after the eight extra switches. The bench now measures that delay at each select change and places the locked edges from it, and both corners covered all four edges within the twelve switches each way.
 
 Negative cases
 --------------
 
-At SS, two switches each, on the same snapshot:
+``make switch-sim-timed-negative`` ran the three bad inputs of ``scripts/switch_sim/README.rst`` at SS, two switches each way, and every assertion fired where it was meant to (5 passed, 0 failed, 51 minutes)::
 
-* ``interlock`` (lane netlist copy with the driver of ``u_clock.u_switch.on_b_at_a`` stuck at 0): ``pulse width`` FAILED, 8 short phases, 0.118 to 0.151 ns in the eight lanes at the B-to-A switch; settling and one source passed.
-* ``late`` (``clk_tdc_b`` stopped across the first switch to it): ``settled_in_time`` fired on all nine multiplexers. The run did not end: the restart waited in a fork of an automatic task on ``@(posedge dut.sel_b)``, which never woke under Icarus, and it was stopped.
-* ``mixed`` (lane 7 held on ``clk_tdc_a`` and reporting ``clk_tdc_b``): ``one_source`` fired at line 1 (260 ns). The run was stopped before its end.
+   == switch-sim-timed negative: PASS interlock: pulse_width fired
+   == switch-sim-timed negative: PASS late: settled_in_time and settled_level fired
+   == switch-sim-timed negative: PASS late: the glitch in reset reached every output and fired nothing
+   == switch-sim-timed negative: PASS mixed: settled_edge fired
+   == switch-sim-timed negative: PASS mixed: one_source fired
 
-``make switch-sim-timed-negative`` as a whole has not run to its closing line on this snapshot.
+.. list-table::
+   :header-rows: 1
 
-Time
-----
+   * - Case
+     - Bad input
+     - What fired
+   * - ``interlock``
+     - ``on_b_at_a`` stuck at 0 in every lane's netlist copy
+     - ``pulse_width``, 24 short phases in the B-to-A switch at 784.9 ns, shortest 0.118 ns (lane 4); the top's own switch stayed clean
+   * - ``late``
+     - ``clk_tdc_b`` held low until 20 ns after the second A-to-B select
+     - ``settled_in_time`` once per multiplexer, ``settled_level`` 27 times, new source after 25.1 ns
+   * - ``late``
+     - a 150 ps pulse on ``clk_tdc_a`` at 30.2 ns, with the resets low
+     - nothing, with 1,378 phases seen before reset release and the glitch at 0.118 ns at lane 0's output
+   * - ``mixed``
+     - lane 7 held on ``clk_tdc_a`` by its gate enables, reporting ``clk_tdc_b``
+     - ``settled_edge`` 205 times, ``settled_level`` 77 times, ``one_source`` at the first line
 
-Started 16:48, both runs ended 18:16 (88 min wall) on a machine loaded with other sessions' work: SDF sessions 2 min, conversion and models 1 min, compile 3 min, annotation about 40 min, simulation about 40 min for about 15 us. Each Icarus process held 2.5 GB.
+In the ``mixed`` case ``settled_in_time`` did not fire for lane 7. Its monitor learned a ``clk_tdc_b`` latency from the first output edge after 12.8 ns, which came from ``clk_tdc_a``, and then took an old-source edge for the new one. ``settled_edge`` and ``one_source`` fired on the same fault, so the fault did not pass, but a monitor that learns its latencies from the output it judges can be misled on the first switch to a source.
+
+Not checked
+-----------
+
+* Icarus runs no timing checks, so a synchronizer flop that samples the select or the other source's enable near its clock edge takes one value or the other at once. Metastability and its resolution time are not modelled.
+* Icarus keeps one delay per pin pair and edge. Conditional arcs were merged to their worst case at SS and their best at FF, and each run took one value of each SDF triple.
+* Both sign-off runs wrote one extraction for all corners (``SS.spef`` and ``FF.spef`` are the same file), so SS and FF differ by their Liberty alone. TT was not run.
+* Requests near an edge are placed at the sequencer's select output against the source pins, not at each multiplexer's synchronizers, where the select and the clocks arrive by paths of their own.
+* The stopped source was restarted 241 to 449 ns before the select changed, and only the source that was not selected was stopped.
