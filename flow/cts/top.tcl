@@ -133,8 +133,9 @@ foreach inst [$block getInsts] {
       lappend flops [list $x $y $iterm]
     }
   }
-  # ICGx1 took 50 ps or more to drive its flops at the slow corner.
-  $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx3_} [$master getName]]]
+  # ICGx1 took 50 ps or more to drive its flops at the slow corner, and an LVT ICGx3 left three of
+  # them at 60.4 ps of clock slew at TT in top run 14.
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [string map {ICGx1_ ICGx3_} [$master getName]] _ASAP7_75t_SL]]
   set master [$inst getMaster]
   set groups [expr {int(ceil([llength $flops] / double($::env(GATE_FLOPS))))}]
   if {$groups < 2} {
@@ -182,9 +183,10 @@ puts "== cts $level: $clones clock gate copies, at most $::env(GATE_FLOPS) flops
 # The switches' gates, merge and test multiplexers moved to the middle after the first repair, which
 # left the scan_mode buffer's net 2.43 ns of slew at SS in top run 13, and the copied gates share one
 # test enable net (110 SE pins behind one BUFx24, 0.72 ns). No later repair sees a net that case
-# analysis holds. After a second repair, every net of the test controls' trees with more than
+# analysis holds, which also left the top's own scan inputs unbuffered over 408 um (701 ps in top
+# run 14). After a second repair, every net of the test controls' trees with more than
 # TEST_FANOUT sinks is split by position into groups, each behind a buffer of its own.
-set test_controls [get_ports {scan_en scan_mode}]
+set test_controls [get_ports {scan_en scan_mode scan_in*}]
 unset_case_analysis $test_controls
 repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 $test_controls
@@ -501,6 +503,43 @@ while {1} {
 }
 set match [format "lanes' flops at %.1f ps (%.1f ps in the lane), top's at %.1f ps at the slow corner, %d delay buffers" \
   $target $lane_latency $top_mean $added]
+
+# Align the readout and register trees with the TDC tree
+# In shift every tree runs on scan_clk, and the port budgets count from the mean arrival over all of
+# the top's registers. The clk_rd and hclk trees reached their flops about 290 ps before the TDC
+# tree at SS, so 47 to 69 outputs driven from them missed hold against the tester in top run 14.
+# Delay buffers go in at each of their multiplexers until their flops arrive within MATCH_TOLERANCE
+# of the top's TDC flops. Their own domains time their ports from their own mean, so nothing else
+# moves.
+set tdc_mean [mean_arrival $top_pins]
+foreach {mux clock} {u_clock.u_rd_mux.u_mux clk_rd u_clock.u_hclk_mux.u_mux hclk} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock == 1"] {
+    lappend pins [get_full_name $pin]
+  }
+  set inst [$block findInst $mux]
+  set aligned 0
+  while {1} {
+    set mean [mean_arrival $pins]
+    if {$tdc_mean - $mean < $::env(MATCH_TOLERANCE) || $aligned >= 24} {
+      break
+    }
+    set root [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [pin_name $iterm]
+      }
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $::env(DELAY_BUFFER) -net [$root getName] -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${clock}_delay_$aligned
+    incr aligned
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "== cts %s: %s flops at %.1f ps after %d delay buffers, the TDC flops at %.1f ps" $level $clock $mean $aligned $tdc_mean]
+}
 
 # Time the trees
 report_clock_skew > $reports/cts_skew.rpt

@@ -34,7 +34,9 @@ GATE_FLOPS_hcmp := 16
 # Every direct scan connection (clock to QN of 32 ps at FF) misses a 15 ps hold margin as soon as its
 # two flops' clocks differ a little, and 4,313 hold buffers went into the south strip.
 SETUP_MARGIN_hcmp := 20
-HOLD_MARGIN_hcmp := 5
+# Hold keeps 15 ps, since the ECO's SLVT swaps of top run 14 took one path at FF from about 5 ps to
+# -0.5 ps.
+HOLD_MARGIN_hcmp := 15
 HOLD_BUFFER_PERCENT_hcmp := 20
 HOLD_MODES_hcmp := short shift
 
@@ -67,10 +69,12 @@ DRT_END_ITERATION_hcmp := 64
 # ECO
 # The read chain from the far staging memories to the coder missed setup by 71 ps after routing in
 # top run 14, on cells that the repairs had left RVT. The ECO stage swaps the cells of paths with
-# less than 15 ps of setup slack to SLVT for up to four rounds, with no change to the wires: on
-# top run 14's routed database two rounds took 273 cells and setup from -71.0 to +0.6 ps at SS.
+# less than 30 ps of setup slack to SLVT for up to four rounds, with no change to the wires: on
+# top run 14's routed database two rounds at 15 ps took 448 cells and setup from -71.0 to +18.2 ps
+# at SS, and flat timing, which reads the lanes' inputs about 20 ps worse than their views, still
+# missed by 3.9 ps on one control input.
 ECO_SETUP_ROUNDS_hcmp := 4
-ECO_SETUP_MARGIN_hcmp := 15
+ECO_SETUP_MARGIN_hcmp := 30
 export ECO_SETUP_ROUNDS = $(ECO_SETUP_ROUNDS_$(LEVEL))
 export ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_$(LEVEL))
 
