@@ -140,3 +140,64 @@ The static drop was judged from the top's M7 pins as ideal sources. With M7 stra
 In ``shift`` every tree runs on ``scan_clk``. The ``clk_rd`` and ``hclk`` trees reach their flops at about 134 ps at SS and the TDC tree at about 420 ps (flow's final report of ``shift``: 133.6 to 426.5 ps), and the port budgets count from the mean over all of the top's registers, so outputs launched from the early trees (``irq``, ``rd_data`` among them) miss hold against the tester's strobe. The one hold path at FF (0.5 ps) lies inside the coder between two of its registers and was made faster by the ECO's swaps. The clock slew lies on three coder flops behind an LVT ICGx3 copy of a clock gate.
 
 Not checked on lane run 9 and top run 14: the flat scan shift simulation, the untimed and timed clock-switch simulations, and ``make signoff`` as one run.
+
+Top run 15
+----------
+
+Top run 15 takes the causes of top run 14's misses in hand, with the flow of commit 86d1dd1, built at 8 threads in a separate build folder from the same lane views:
+
+* The top's scan inputs join the test controls in the tree stage's second repair, with case analysis lifted, so their long nets get buffers.
+* The clock gate copies take SLVT ICGx3.
+* After the TDC match, delay buffers go in at the ``clk_rd`` and ``hclk`` multiplexers until those trees' flops arrive within 15 ps of the TDC flops at SS (12 and 11 buffers: 438.5 ps and 440.4 ps against 441.8 ps), so that in ``shift`` the port budgets, which count from the mean over all registers, no longer meet registers 290 ps early.
+* Hold keeps 15 ps (5 ps in run 14), which put 3,188 hold buffers into ``short`` at the fast corner after the tree (1,159 in run 14).
+* The ECO swaps paths with less than 30 ps of setup slack (15 ps in run 14): two rounds, 839 cells, setup +22.9 ps at SS in the flow's estimate, and 15 slew violations to none.
+
+Global route ended without overflow and at -88.6 ps of setup after repair, on the same read chain as run 14; detailed routing took 4,252 s, five rounds, 0 markers. Final-targets 35 of 35: utilization 52.6% of the top's own area (3,242 um2 of cells), 2.97 : 1, SLVT 11.1% of the top's own cells and 12.2% with its lanes.
+
+Sign-off of top run 15: ``signoff run signoff/hcmp.toml`` passed 25 checks, among them ``drc``, ``lvs``, ``ir`` (0.78% and 0.75%), ``levels`` (on the lane's SIGNOFF PASS) and ``goals``. ``clocks`` and ``electrical`` failed only on pending rows that had nothing left to excuse, which were removed. Open: ``slack``, ``macros`` (the tool's bounding-box overlap) and ``record``. The one slack miss is input hold in ``shift`` on AHB inputs into ``u_regs``::
+
+   -0.0108 haddr[8]  u_regs.data_address[6]_reg   (FF)
+   -0.0107 haddr[9]  u_regs.data_address[7]_reg   (FF)
+   -0.0101 hready    u_regs.data_write_reg        (FF)
+   -0.0018 haddr[9]  u_regs.data_address[7]_reg   (SS)
+
+With the ``hclk`` tree aligned to the TDC tree its registers capture about 300 ps later than in run 14, and the ``shift`` hold sessions leave the functional inputs to the main mode (``flow/cts/hold.tcl``), so these paths were never repaired in ``shift``. Flat timing passes them.
+
+.. list-table:: Top, run 14 against run 15
+   :header-rows: 1
+
+   * - Figure
+     - Top run 14
+     - Top run 15
+   * - setup
+     - met (after 448 swaps)
+     - met (after 839 swaps)
+   * - hold at FF in ``short`` and ``long``
+     - -0.5 ps, 1 endpoint
+     - met
+   * - output hold in ``shift``
+     - -39.6 ps at SS, -49.3 ps at FF, 47 to 69 ports
+     - met
+   * - input hold in ``shift``
+     - met
+     - -1.8 ps at SS, -10.8 ps at FF, 4 to 6 endpoints
+   * - slew
+     - 3 pins, up to 701 ps
+     - none
+   * - clock slew at TT
+     - 60.4 ps, 3 pins
+     - met
+   * - whole-block insertion and skew at SS, ``short``
+     - 504.0 ps, 75.2 ps
+     - 522.9 ps, 79.7 ps
+   * - whole-block insertion and skew at FF, ``short``
+     - 337.7 ps, 63.6 ps
+     - 347.5 ps, 59.1 ps
+   * - flat timing
+     - 110 passed, 7 failed
+     - 117 passed, 0 failed
+   * - utilization of the top's own area
+     - 51.2%
+     - 52.6%
+
+Lane run 9 with its renewed record gave SIGNOFF PASS (29 checks) in a full ``signoff run signoff/hcmp_lane.toml``.

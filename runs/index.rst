@@ -238,6 +238,16 @@ Each row is one run that decided something. Up to placement, slack is at the slo
      - 0
      - 0 outside the stock classes, 0 router markers, LVS passed
      - 556.42 x 187.38 um (2.97 : 1), 20,029 cells, 51.2% of the top's own area, SLVT 10.1%
+   * - top run 15 (``abutted_lanes.rst``)
+     - 86d1dd1
+     - top
+     - sign-off, after the setup ECO
+     - met in every mode and corner
+     - 0
+     - met but input hold in ``shift``: -1.8 at SS, -10.8 at FF (4 to 6 AHB inputs)
+     - 0
+     - 0 outside the stock classes, 0 router markers, LVS passed
+     - 556.42 x 187.38 um (2.97 : 1), 22,371 cells, 52.6% of the top's own area, SLVT 11.1%
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -329,3 +339,16 @@ Each row is one run that decided something. Up to placement, slack is at the slo
    * - ``make switch-sim-timed`` and ``switch-sim-timed-negative`` on lane run 8 and top run 13 (``switch_sim_timed.rst``)
      - the bench of ab6eb61
      - SS and FF 7 of 7 each, shortest phase 0.467 ns (SS, against 0.467 ns allowed), longest settling 9.361 ns (FF), in 109 min; negative cases 5 of 5 in 51 min
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 4 cores, loaded machine
+     - ab6eb61
+     - 10 passed, 0 failed in 1,971 s
+   * - ``signoff run signoff/hcmp_lane.toml`` on lane run 9 with its renewed record
+     - 7272c4a
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/hcmp.toml`` on top run 15
+     - 86d1dd1
+     - SIGNOFF FAIL: 25 passed; failed ``clocks`` and ``electrical`` only on their stale pending rows; open ``slack`` (input hold in ``shift``), ``macros``, ``record``
+   * - ``make LEVEL=hcmp clock-check``, ``flat-timing``, ``final-targets`` on top run 15
+     - 86d1dd1
+     - 18 passed (522.9 ps and 79.7 ps at SS); 117 passed, 0 failed; 35 of 35
+
