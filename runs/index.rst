@@ -351,4 +351,10 @@ Each row is one run that decided something. Up to placement, slack is at the slo
    * - ``make LEVEL=hcmp clock-check``, ``flat-timing``, ``final-targets`` on top run 15
      - 86d1dd1
      - 18 passed (522.9 ps and 79.7 ps at SS); 117 passed, 0 failed; 35 of 35
+   * - ``make LEVEL=hcmp scan-sim`` and ``make xcheck`` on the final netlists of lane run 9 and top run 15
+     - 86d1dd1
+     - 8 of 8; 16 of 16
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 8 cores
+     - 6063195
+     - 10 passed, 0 failed in 1,427 s
 
