@@ -357,4 +357,7 @@ Each row is one run that decided something. Up to placement, slack is at the slo
    * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 8 cores
      - 6063195
      - 10 passed, 0 failed in 1,427 s
+   * - ``make LEVEL=flat scan-sim`` on the final netlists of lane run 9 and top run 15
+     - 86d1dd1
+     - 72 passed, 0 failed (36 chains) in 2,937 s
 

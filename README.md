@@ -34,7 +34,7 @@ RTL freeze: the RTL is frozen at commit 3b198ab (its last change added simulatio
 | Static IR drop | 3% per rail (2% lane, 1% top) | lane 1.36% (VDD) and 1.22% (VSS) at 62.6 mW; top 0.78% and 0.75% at 549 mW for the block | met |
 | Slew and capacitance | the cells' limits | none over at either level | met |
 | DRC, LVS | no class of error beyond a stock block's | lane: 0 outside the stock classes, LVS passed; top: 0 outside the stock classes, LVS passed (the tool traces metal to the cells' pins; the kit has no LVS deck) | met |
-| Scan shift simulation | every chain, both levels and flat | on the final netlists of lane run 9 and top run 15: lane 8 of 8 (four chains of 996), top 8 of 8; flat (72 chains) 72 of 72 on lane run 8 and top run 13, not yet finished on the final netlists | flat not finished |
+| Scan shift simulation | every chain, both levels and flat | on the final netlists of lane run 9 and top run 15: lane 8 of 8 (four chains of 996), top 8 of 8; flat 72 of 72 (36 chains, 2,937 s) | met |
 | Four-state simulation | no control output unknown after reset | RTL and the final netlists of lane run 9 and top run 15: 16 of 16 | met |
 | Clock-switch simulation | no pulse under 500 ps, settled in 8 slow cycles, one source per line | untimed: 6 of 6 on the final netlists of lane run 8 and top run 13; timed with SDF from lane run 8 and top run 13 (`make switch-sim-timed`, `runs/switch_sim_timed.rst`): every item at SS and at FF (18 passed), settled within 9.297 ns at SS and 9.361 ns at FF, shortest phase 0.467 ns at SS, which is the lanes' steady distortion of `clk_tdc_a` (its falling edges arrive 28 to 33 ps after its rising ones) and which the assertion allows; each assertion fired on its bad netlist (5 of 5); not run on lane run 9 and top run 14 | met with the stated allowance; not run on the new layouts |
 | Flat timing | both levels in one timer, each mode and corner, with the drain links | `make flat-timing` on lane run 9 and top run 15, 9 sessions: 117 passed, 0 failed, all 72 drain link items among them | met |
@@ -47,8 +47,9 @@ Open work:
 * The lane's setup slack is +2.6 ps at SS, on its P3 loop.
 * The timed clock-switch simulation reads every lane multiplexer's low phase at about 468 ps at SS in steady state, since the falling edges of `clk_tdc_a` reach the lanes 28 to 33 ps after the rising ones. Its assertion allows 500 ps less each output's measured rise and fall difference, so a literal 500 ps rule would fail in every cycle; a broken interlock gives pulses of 118 ps (`runs/switch_sim_timed.rst`). It ran on lane run 8 and top run 13, not on the final layouts.
 * The hand-off views and the integration notes' figures come from lane run 9 and top run 14; `make handoff` was not run on top run 15.
-* Not run: `make signoff` with `SIGNOFF_CLEAN=1` (both levels from nothing) or as one run, the flat scan shift simulation on the final netlists, and `signoff run --release` at either level.
+* Not run: `make signoff` with `SIGNOFF_CLEAN=1` (both levels from nothing) or as one run, and `signoff run --release` at either level.
 * The stamps of some stages were written again by hand: after settings edits and a lane make at the wrong thread count began reruns (`runs/abutted_lanes.rst`), and after top run 15, which was built in a separate build folder, was moved into `build/hcmp` and its tree stage's script gained one comment. The floorplan and placement databases of the lane in `build/` are reruns of the ones that its routed database came from.
+* CI takes 1,427 s on 8 cores (commit 6063195), against an aim of 20 minutes; most of it is the sign-off bench, coverage and mutants at both levels.
 * `duplicates` lists the hand-off scripts' session set-up repeated from `scripts/flat_timing/read_design.tcl`, and the formal harnesses' port lists repeated from the RTL.
 
 What you need
