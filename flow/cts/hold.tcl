@@ -31,10 +31,15 @@ if {$routed} {
 # the budget is 520 ps or more, the pixel inputs took hold buffers that broke the main mode's
 # 310 ps by 44 ps. The resets stay, because only the shift mode checks their removal. The main mode
 # repairs its own ports here when its main session loads the slow corner alone.
+# The bus inputs stay too. In the shift mode their budget counts from the mean arrival of scan_clk
+# over the whole block, which the bus registers' branch reaches later than the mean of hclk, so the
+# main mode's repair did not hold them: top run 15 missed hold in shift by up to 10.8 ps at FF on
+# haddr and hready into the bus slave. Their setup budget in the main mode is half of hclk's
+# 5,000 ps, so hold buffers on them cost it nothing.
 if {$mode ne "short"} {
   set functional_inputs {}
   foreach port [all_inputs] {
-    if {![regexp {^(scan_|clk_|hclk$)|_rst_n$|^hresetn$} [get_full_name $port]]} {
+    if {![regexp {^(scan_|clk_|hclk$)|_rst_n$|^hresetn$|^h(sel|addr|trans|write|size|burst|prot|wdata|ready)} [get_full_name $port]]} {
       lappend functional_inputs $port
     }
   }

@@ -1,27 +1,28 @@
 #!/usr/bin/env bash
 # Checks of every landing
+# Two groups run side by side: the top's function checks, and the lane's function checks followed by
+# the flow steps. Each step writes its result to a file of its own, and the summary counts them.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 out=build/ci
-mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -rf "$out/results"
+mkdir -p "$out/results"
 start=$(date +%s)
+cores=${CI_CORES:-8}
+half=$(( cores > 1 ? cores / 2 : 1 ))
 
-# Run one step with its log
+# Run one step with its log, and record its result
 step() {
   local name=$1
   shift
   local begin=$(date +%s)
   echo "== ci: $name"
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo passed > "$out/results/$name"
     echo "== ci: $name passed in $(( $(date +%s) - begin )) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo failed > "$out/results/$name"
     echo "== ci: $name FAILED in $(( $(date +%s) - begin )) s, last lines of $out/$name.log:"
     tail -n 25 "$out/$name.log"
   fi
@@ -31,24 +32,46 @@ step() {
 step lock signoff lock
 step model make --no-print-directory model-check
 
-# Function at both levels
-for level in hcmp_lane hcmp; do
-  step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
-    -j "${CI_CORES:-8}" --out "$out/signoff_$level"
+# Function of the top
+top_group() {
+  step signoff_hcmp signoff run signoff/hcmp.toml --only lock,design,bench,coverage,mutants \
+    -j "$cores" --out "$out/signoff_hcmp"
+}
+
+# Function of the lane, then the lane's flow through global placement with its gates, and the top's
+# constraints on its synthesized netlist
+lane_group() {
+  step signoff_hcmp_lane signoff run signoff/hcmp_lane.toml --only lock,design,bench,coverage,mutants \
+    -j "$half" --out "$out/signoff_hcmp_lane"
+  step lane_place make --no-print-directory place LEVEL=hcmp_lane
+  step lane_gate make --no-print-directory flow-gate LEVEL=hcmp_lane
+  step lane_targets make --no-print-directory flow-targets LEVEL=hcmp_lane
+  step lane_early signoff run signoff/hcmp_lane.toml --early build/hcmp_lane/5_place.odb \
+    --out "$out/early_hcmp_lane"
+  step top_synth make --no-print-directory synth LEVEL=hcmp
+  step top_early signoff run signoff/hcmp.toml --early build/hcmp/1_synth.v \
+    --out "$out/early_hcmp"
+}
+
+top_group &
+top_pid=$!
+lane_group &
+lane_pid=$!
+wait "$top_pid" "$lane_pid"
+
+# Sum up: every step that the script names must have a result
+expected="lock model signoff_hcmp signoff_hcmp_lane lane_place lane_gate lane_targets lane_early top_synth top_early"
+passed=0
+failed=0
+failures=()
+for name in $expected; do
+  if [ "$(cat "$out/results/$name" 2>/dev/null)" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
 done
-
-# Flow of the lane through global placement, with its gates
-step lane_place make --no-print-directory place LEVEL=hcmp_lane
-step lane_gate make --no-print-directory flow-gate LEVEL=hcmp_lane
-step lane_targets make --no-print-directory flow-targets LEVEL=hcmp_lane
-step lane_early signoff run signoff/hcmp_lane.toml --early build/hcmp_lane/5_place.odb \
-  --out "$out/early_hcmp_lane"
-
-# Top constraints on its synthesized netlist
-step top_synth make --no-print-directory synth LEVEL=hcmp
-step top_early signoff run signoff/hcmp.toml --early build/hcmp/1_synth.v \
-  --out "$out/early_hcmp"
-
 echo "== ci: done in $(( $(date +%s) - start )) s"
 if [ "$failed" -ne 0 ]; then
   echo "== ci: failed steps: ${failures[*]}"
