@@ -139,9 +139,14 @@ signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF
   { grep -q '"verdict": "PASS"' $(SIGNOFF_DIR_$(1))/report.json || { echo "== signoff: $(1) is not signed off"; false; }; }
 
 # Run one step with its log, or record it as failed when a step that it needs has not passed
-# Use: $(call signoff_step,NAME,NEEDS,COMMAND)
+# A step first waits until every step of AFTER has ended, passed or failed: the simulations and
+# checks of the final netlists read the files that the sign-off runs write.
+# Use: $(call signoff_step,NAME,NEEDS,COMMAND[,AFTER])
 signoff_step = steps=$(SIGNOFF_LOG_DIR)/steps.txt; \
   log=$(SIGNOFF_LOG_DIR)/$(1).log; \
+  for after in $(4); do \
+    until grep -qE "^$$after (passed|failed)$$" $$steps; do sleep 20; done; \
+  done; \
   blocked=""; \
   for need in $(2); do grep -qx "$$need passed" $$steps || blocked="$$blocked $$need"; done; \
   if test -n "$$blocked"; then \
@@ -170,21 +175,24 @@ signoff:
 	@$(call signoff_step,build-hcmp,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp finish)
 
 # Judge and check the final layouts in three groups side by side
-# The sign-off runs (the lane first), the simulations of the final netlists (scan shift at each level
-# and flat, reset, and the clock switch) and the project's own checks need only the builds. The flat
-# scan shift simulation takes about an hour, the top's sign-off run about 25 minutes.
+# The sign-off runs go first, the lane's before the top's, since the top's reads the lane's report.
+# The simulations of the final netlists (scan shift at each level and flat, reset, and the clock
+# switch) and the project's own timing checks read the netlists and parasitics that the sign-off runs
+# write, so each waits for the runs whose files it reads. In the first SIGNOFF_CLEAN=1 run they
+# started beside the sign-off runs, found no netlist and failed at once. The flat scan shift
+# simulation takes about an hour, the top's sign-off run about 40 minutes.
 	@{ $(call signoff_step,signoff-hcmp_lane,build-hcmp_lane,$(call signoff_level,hcmp_lane)); \
 	  $(call signoff_step,signoff-hcmp,build-hcmp,$(call signoff_level,hcmp)); } & \
-	{ $(call signoff_step,scan-sim-flat,build-hcmp,$(SIGNOFF_MAKE) LEVEL=flat scan-sim $(SIGNOFF_SCAN_NETLISTS)); } & \
-	{ $(call signoff_step,scan-sim-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane scan-sim $(SIGNOFF_SCAN_NETLISTS)); \
-	  $(call signoff_step,scan-sim-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp scan-sim $(SIGNOFF_SCAN_NETLISTS)); \
-	  $(call signoff_step,xcheck,build-hcmp,$(SIGNOFF_MAKE) xcheck $(SIGNOFF_NETLISTS)); \
-	  $(call signoff_step,switch-sim,build-hcmp,$(SIGNOFF_MAKE) switch-sim $(SIGNOFF_NETLISTS)); \
-	  $(call signoff_step,clock-check-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane clock-check); \
-	  $(call signoff_step,clock-check-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp clock-check); \
-	  $(call signoff_step,flat-timing,build-hcmp,$(SIGNOFF_MAKE) flat-timing); \
-	  $(call signoff_step,final-targets-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane final-targets); \
-	  $(call signoff_step,final-targets-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp final-targets); } & \
+	{ $(call signoff_step,scan-sim-flat,build-hcmp,$(SIGNOFF_MAKE) LEVEL=flat scan-sim $(SIGNOFF_SCAN_NETLISTS),signoff-hcmp_lane signoff-hcmp); } & \
+	{ $(call signoff_step,final-targets-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane final-targets); \
+	  $(call signoff_step,final-targets-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp final-targets); \
+	  $(call signoff_step,scan-sim-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane scan-sim $(SIGNOFF_SCAN_NETLISTS),signoff-hcmp_lane); \
+	  $(call signoff_step,clock-check-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane clock-check,signoff-hcmp_lane); \
+	  $(call signoff_step,scan-sim-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp scan-sim $(SIGNOFF_SCAN_NETLISTS),signoff-hcmp); \
+	  $(call signoff_step,xcheck,build-hcmp,$(SIGNOFF_MAKE) xcheck $(SIGNOFF_NETLISTS),signoff-hcmp_lane signoff-hcmp); \
+	  $(call signoff_step,switch-sim,build-hcmp,$(SIGNOFF_MAKE) switch-sim $(SIGNOFF_NETLISTS),signoff-hcmp_lane signoff-hcmp); \
+	  $(call signoff_step,clock-check-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp clock-check,signoff-hcmp_lane signoff-hcmp); \
+	  $(call signoff_step,flat-timing,build-hcmp,$(SIGNOFF_MAKE) flat-timing,signoff-hcmp_lane signoff-hcmp); } & \
 	wait
 
 # Sum up
