@@ -3,14 +3,14 @@ Kurtatsch-HCMP integration notes
 
 Kurtatsch-HCMP is the histogram accumulator and bit-plane compressor of a stacked SPAD direct time-of-flight sensor. You place it on the logic die as one hard block, ``hcmp``, in ASAP7. It takes the events of 64 macro-pixels from the pixel die on its north edge and sends each coded line on a 32-bit readout stream on its south edge, beside its AHB-Lite registers and its clock pins. Inside, eight instances of the hardened lane ``hcmp_lane`` stand in a row and abut, under a strip of top rows along the north edge. The top's own logic lies in a strip along the south edge, and each lane's staging memory stands in a notch in the lane's south-west corner, 0.24 um clear of the notch's west edge. The block is built for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-Neither level is signed off yet, and the top still has open items (see `Estimates and open items`_). Every figure in this guide names the run that made it.
+This guide describes release 1.0 (commit 1cf44ab): lane run 9 and top run 16, both built from nothing by the release run (`runs/release.rst`). The lane is signed off; the top is not, and its open items include slew and setup misses that only flat timing shows (see `Estimates and open items`_). Every figure in this guide names the run that made it.
 
 Views
 -----
 
 ``make handoff`` builds the views of both levels from the final layouts, without running the flow again, into ``build/handoff/hcmp/`` and ``build/handoff/hcmp_lane/``. ``build/handoff/manifest.tsv`` lists every file with its level, corner, mode, size and SHA-256 checksum. When you receive a hand-off, ``make handoff-check HANDOFF_DIR=...`` reads every view back and compares each file with the manifest.
 
-.. list-table:: Hand-off views (hand-off of lane run 9 and top run 14)
+.. list-table:: Hand-off views (hand-off of lane run 9 and top run 16)
    :header-rows: 1
 
    * - File
@@ -18,7 +18,7 @@ Views
      - Size
    * - ``hcmp.gds``, ``hcmp_lane.gds``
      - layout, the top's with its lanes in it
-     - 96.9 MB, 48.3 MB
+     - 98.2 MB, 48.3 MB
    * - ``hcmp.lef``, ``hcmp_lane.lef``
      - abstract with pins, supply pins and obstructions
      - 141 kB, 37 kB
@@ -30,16 +30,16 @@ Views
      - 0.51 MB each
    * - ``hcmp.v``, ``hcmp_lane.v``
      - gate-level netlist, the top's with eight instances of ``hcmp_lane``
-     - 2.6 MB, 3.3 MB
+     - 2.7 MB, 3.3 MB
    * - ``hcmp.pg.v``, ``hcmp_lane.pg.v``
      - the same netlist with ``VDD`` and ``VSS`` connected to every cell, lane and memory
-     - 3.2 MB, 4.1 MB
+     - 3.4 MB, 4.1 MB
    * - ``LEVEL_CORNER.spef``
      - extracted parasitics (3 for each level)
-     - 44.2 MB top, 51.8 MB lane
+     - 46.8 MB top, 51.8 MB lane
    * - ``LEVEL_MODE_CORNER.sdc``
      - constraints of each mode at each corner, with the clock insertion of that mode (9 for each level)
-     - 0.35 to 0.39 MB top, 0.09 to 0.10 MB lane
+     - 0.37 MB top, 0.09 to 0.10 MB lane
 
 .. list-table:: Corners
    :header-rows: 1
@@ -66,7 +66,7 @@ Pins
 
 Every signal pin is a shape on M5 at the die's north or south edge. Each pixel pin stands straight above the lane pin that it feeds, so the pins of pixel *k* lie above lane *k* / 8.
 
-.. list-table:: Outline (top run 14)
+.. list-table:: Outline (top run 16)
    :header-rows: 1
 
    * - Quantity
@@ -80,7 +80,7 @@ Every signal pin is a shape on M5 at the die's north or south edge. Each pixel p
    * - signal pin shape
      - 0.024 x 0.24 um on M5
 
-.. list-table:: Pin positions, x from the die's west edge (top run 14)
+.. list-table:: Pin positions, x from the die's west edge (top run 16, the same as top runs 14 and 15)
    :header-rows: 1
 
    * - Pins
@@ -121,7 +121,7 @@ Supplies
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, with no power switch. Its supply pins are vertical M7 straps over the whole die's height, and you connect them from M8. Under them the top's grid joins each lane's M6 straps and each staging memory's M4 pins.
 
-.. list-table:: Supply pins and power (lane run 9, top run 14)
+.. list-table:: Supply pins and power (lane run 9, top run 16)
    :header-rows: 1
 
    * - Quantity
@@ -135,7 +135,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, with no power switch
    * - ``VSS`` pin shapes on M7
      - 103
    * - Power at TT on the sustained workload, whole block (estimate)
-     - 549.1 mW
+     - 549.2 mW
    * - of which each lane (estimate)
      - 62.6 mW
 
@@ -156,9 +156,9 @@ The specification allows 3% static drop on each rail. The block uses all of it: 
      - lane run 9
    * - top, from its M7 pins to the lanes' pins and the top's cells
      - 1%
-     - 0.78% (5.49 mV)
-     - 0.75% (5.22 mV)
-     - top run 14
+     - 0.785% (5.49 mV)
+     - 0.746% (5.22 mV)
+     - top run 16
 
 Clocks
 ------
@@ -189,7 +189,7 @@ Nine glitch-free multiplexers, one in each lane and one in the top, pass ``clk_t
 
 The table gives the insertion from each clock pin to the clock pins of the registers and memories behind it, rising edge, on the final layout with extracted parasitics. It is measured with the drive that sign-off assumes at the pin (``BUFx4_ASAP7_75t_R``) and without derates. Each constraint file repeats the rows of its mode. Port delays count from the mean clock arrival at the block's registers, so you balance the chip's registers that exchange data with the block to the mean insertion of the pin that clocks them. The timing views' clock tree paths count from an ideal edge at the pin, without that drive, so they differ a little from the table.
 
-.. list-table:: Clock insertion in ps, min / mean / max (hand-off of lane run 9 and top run 14)
+.. list-table:: Clock insertion in ps, min / mean / max (hand-off of lane run 9 and top run 16)
    :header-rows: 1
 
    * - Pin
@@ -201,57 +201,57 @@ The table gives the insertion from each clock pin to the clock pins of the regis
    * - ``clk_tdc_a``, behind the multiplexers
      - ``short``
      - 35,543
-     - 408.4 / 447.9 / 480.0
-     - 311.9 / 351.4 / 377.2
-     - 261.1 / 299.5 / 321.6
+     - 429.4 / 456.1 / 488.1
+     - 328.8 / 359.1 / 385.0
+     - 275.5 / 307.1 / 329.3
    * - ``clk_tdc_b``, behind the multiplexers
      - ``long``
      - 35,543
-     - 403.7 / 445.7 / 474.9
-     - 308.1 / 348.6 / 371.1
-     - 257.5 / 296.3 / 314.9
+     - 420.2 / 447.6 / 482.6
+     - 325.1 / 350.2 / 377.5
+     - 271.9 / 297.7 / 321.1
    * - ``clk_tdc_a``, the multiplexers' own flops
      - ``short``
      - 47
-     - 59.0 / 534.9 / 624.0
-     - 44.8 / 422.0 / 493.5
-     - 38.0 / 360.2 / 421.9
+     - 60.1 / 541.7 / 632.0
+     - 46.0 / 428.5 / 501.2
+     - 39.2 / 366.7 / 429.6
    * - ``clk_tdc_a``, the multiplexers' own flops
      - ``long``
      - 7
-     - 59.0 / 59.4 / 59.8
-     - 44.8 / 45.2 / 45.6
-     - 38.0 / 38.4 / 38.8
+     - 60.1 / 60.3 / 60.6
+     - 46.0 / 46.2 / 46.4
+     - 39.2 / 39.4 / 39.7
    * - ``clk_tdc_b``, the multiplexers' own flops
      - ``long``
      - 45
-     - 58.2 / 207.0 / 228.5
-     - 43.8 / 164.7 / 182.2
-     - 36.7 / 142.5 / 157.8
+     - 58.6 / 207.8 / 235.1
+     - 44.3 / 165.4 / 188.6
+     - 37.2 / 143.2 / 164.1
    * - ``clk_tdc_b``, the multiplexers' own flops
      - ``short``
      - 5
-     - 58.2 / 58.3 / 58.4
-     - 43.8 / 43.9 / 44.0
-     - 36.7 / 36.8 / 37.0
+     - 58.6 / 58.9 / 59.1
+     - 44.3 / 44.6 / 44.8
+     - 37.2 / 37.5 / 37.7
    * - ``clk_rd``
      - ``short``, ``long``
      - 59
-     - 237.5 / 240.0 / 241.9
-     - 174.6 / 177.3 / 179.0
-     - 140.4 / 143.3 / 144.9
+     - 469.3 / 471.7 / 473.2
+     - 352.3 / 354.8 / 356.1
+     - 287.2 / 289.9 / 291.0
    * - ``hclk``
      - ``short``, ``long``
      - 225
-     - 219.4 / 229.2 / 236.4
-     - 158.8 / 167.7 / 174.6
-     - 125.2 / 133.5 / 140.2
+     - 444.1 / 457.8 / 467.5
+     - 332.9 / 344.2 / 352.6
+     - 270.9 / 280.7 / 288.4
    * - ``scan_clk``
      - ``shift``
      - 35,827
-     - 202.2 / 407.3 / 440.2
-     - 156.8 / 321.7 / 347.9
-     - 130.6 / 275.8 / 298.1
+     - 384.8 / 411.3 / 466.6
+     - 297.9 / 325.1 / 358.2
+     - 252.0 / 279.0 / 299.8
    * - lane's ``clk_tdc_a``, from the lane's pin
      - ``short``
      - 4,002
@@ -271,9 +271,9 @@ The table gives the insertion from each clock pin to the clock pins of the regis
      - 196.0 / 212.2 / 230.5
      - 163.4 / 177.9 / 192.4
 
-The specification limits the insertion to 600 ps and the skew to 100 ps over the flops and memories behind the nine multiplexers, across lanes and top. The multiplexers' own flops lie outside that domain and are timed as the select crossing. With the 5% derate of sign-off, ``make LEVEL=hcmp clock-check`` on top run 14 finds the whole block within both limits in every mode and corner. Without derates, the spread behind the multiplexers in the table above is 71.6 ps at SS, and a lane alone stays within 45 ps.
+The specification limits the insertion to 600 ps and the skew to 100 ps over the flops and memories behind the nine multiplexers, across lanes and top. The multiplexers' own flops lie outside that domain and are timed as the select crossing. With the 5% derate of sign-off, ``make LEVEL=hcmp clock-check`` on top run 16 finds the whole block within both limits in every mode and corner. Without derates, the spread behind the multiplexers in the table above is 58.7 ps at SS, and a lane alone stays within 45 ps.
 
-.. list-table:: Insertion and skew in ps behind the multiplexers, with the 5% derate (top run 14, lane run 9)
+.. list-table:: Insertion and skew in ps behind the multiplexers, with the 5% derate (top run 16, lane run 9)
    :header-rows: 1
 
    * - Scope
@@ -284,23 +284,23 @@ The specification limits the insertion to 600 ps and the skew to 100 ps over the
    * - whole block
      - ``short``
      - SS
-     - 504.0
-     - 75.2
+     - 512.5
+     - 61.6
    * - whole block
      - ``long``
      - SS
-     - 498.7
-     - 74.8
+     - 506.8
+     - 65.5
    * - whole block
      - ``short``
      - TT
-     - 396.1
-     - 68.6
+     - 404.2
+     - 59.0
    * - whole block
      - ``short``
      - FF
-     - 337.7
-     - 63.6
+     - 345.8
+     - 56.5
    * - lane alone
      - ``short``
      - SS
@@ -312,7 +312,7 @@ Clock switch
 
 Software selects the range in ``CTRL.RANGE``, and the block's sequencer switches only between lines. It sends the new select to all nine multiplexers and starts the next line only when all nine report the new source. Each multiplexer stops the old clock during its low phase and starts the new one, so no output pulse is shorter than 500 ps, and it settles on the new source within eight cycles of the slower clock (12.8 ns). Both TDC clocks must run while a switch is in progress, because each source's enable passes through two flops on the other source. The multiplexers come out of reset on ``clk_tdc_a``.
 
-.. list-table:: Clock-switch simulation without delays, on the final netlists of lane run 8 and top run 13 (not run on lane run 9 and top run 14)
+.. list-table:: Clock-switch simulation without delays, on the final netlists of lane run 9 and top run 16
    :header-rows: 1
 
    * - Item
@@ -326,7 +326,7 @@ Software selects the range in ``CTRL.RANGE``, and the block's sequencer switches
    * - line starts with all nine multiplexers on one source
      - 24 of 24
 
-With the delays of the same layouts, the low phase of ``clk_tdc_a`` at each lane multiplexer's output is about 468 ps at SS in steady state, because its falling edges reach the lanes 28 to 33 ps after its rising ones. No phase made by a switch was shorter than that (timed clock-switch simulation of lane run 8 and top run 13).
+With the delays of the same layouts (timed clock-switch simulation of lane run 9 and top run 16, at SS and FF, 18 of 18 items), the low phase of ``clk_tdc_a`` at each lane multiplexer's output is 482 to 485 ps at SS in steady state, because its falling edges reach the lanes 15 to 18 ps after its rising ones. No phase made by a switch was shorter than that, and every multiplexer settled within 9.388 ns at SS and 9.324 ns at FF.
 
 Resets
 ------
@@ -354,7 +354,7 @@ Scan
 
 The block has 36 muxed-D chains, each inside one clock tree. You shift them with ``scan_mode`` and ``scan_en`` high, ``clk_tdc_a`` and ``clk_tdc_b`` held low, and ``scan_clk`` at up to 100 MHz. ``scan_mode`` high with ``scan_en`` low runs every flop on ``scan_clk`` for capture. The reset synchronizers and the multiplexers' select flops are left out of the chains.
 
-.. list-table:: Chains (lane run 9, top run 14)
+.. list-table:: Chains (lane run 9, top run 16)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bits
@@ -378,7 +378,7 @@ The block has 36 muxed-D chains, each inside one clock tree. You shift them with
      - ``clk_rd`` tree
      - 55
 
-A load of the longest chain therefore takes 1,757 cycles of ``scan_clk``. The shift simulation passed 8 of 8 items at each level on the final netlists of lane run 9 and top run 14. The flat simulation of the whole block, with the lanes' chains and the top's together, was not run on them.
+A load of the longest chain therefore takes 1,757 cycles of ``scan_clk``. The shift simulation passed 8 of 8 items at each level on the final netlists of lane run 9 and top run 16, and the flat simulation of the whole block, with the lanes' chains and the top's together, 72 of 72.
 
 Port budgets
 ------------
@@ -447,7 +447,7 @@ The lane's own abstract blocks M1 to M5 over its notched outline, which it also 
 How the views were checked
 --------------------------
 
-``make handoff`` read every view back in the hand-off of lane run 9 and top run 14, and all 264 items passed. Every Liberty view holds the netlist's ports and setup and clock-to-output arcs against each clock pin of its mode, and its mean clock-to-output falls from SS to TT to FF. Every abstract has the die's size, a pin for every port and both supply pins. The netlist, parasitics and constraints of each level, mode and corner load in one timer without a warning. With the lane by its view at the top, that timer gives the same worst setup and hold slack as sign-off in all 18 cases, for example +2.6 ps setup in the lane and +18.2 ps setup in the top at SS in ``short``.
+``make handoff`` read every view back in the hand-off of lane run 9 and top run 16 (the release run, from the sign-off folders of the lane's ``make signoff`` run and of the top's full run with ``--record``), and all 264 items passed in 2,239 s. Every Liberty view holds the netlist's ports and setup and clock-to-output arcs against each clock pin of its mode, and its mean clock-to-output falls from SS to TT to FF. Every abstract has the die's size, a pin for every port and both supply pins. The netlist, parasitics and constraints of each level, mode and corner load in one timer without a warning. With the lane by its view at the top, that timer gives the same worst setup and hold slack as sign-off in all 18 cases, for example +2.6 ps setup in the lane and +29.4 ps setup in the top at SS in ``short``.
 
 Estimates and open items
 ------------------------
@@ -459,35 +459,29 @@ The following rest on estimates:
 * ASAP7 has one set of extraction rules, so the three parasitics files of a level are one extraction, and only the cells differ between corners.
 * The kit's Verilog cell models have no supply pins, so a simulation of the netlist with supplies needs models that have them.
 
-The lane's sign-off of lane run 9 passed every check but the record, which failed because the setup slack and wire length had moved more than 2% from the row of lane run 8. The record was then renewed from the same layout. A full lane run against the renewed record, which would sign the lane off, has not finished yet.
+The lane is signed off: ``make signoff`` of the release gave SIGNOFF PASS with 29 checks on lane run 9, and so did ``signoff run --release``.
 
-The top is not signed off. Sign-off of top run 14 and the project's own checks on the same layout leave these open:
+The top is not signed off. Sign-off of top run 16 (the full run with ``--record`` that stands for the release run's killed top step) and the project's own checks on the same layout leave these open:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (top run 14)
+     - Figure (top run 16)
      - Limit
-   * - hold at FF, every mode
-     - -0.5 ps on 1 endpoint (``u_coder.word[28]_reg`` to ``u_coder.next_plane[156]_reg``)
-     - 0 ps
-   * - output hold in ``shift``
-     - -39.6 ps at SS, -44.2 ps at TT, -49.3 ps at FF (``irq``), on 47 to 69 of 169 ports
-     - 0 ps
+   * - slew at the lanes' first cells, timed flat
+     - 103 pins over at SS in ``short``, up to 1,012.8 ps (``u_lane0/input1/A``), on the top's control nets that one driver takes across up to five lanes
+     - 320 ps
    * - top and lanes timed flat
-     - setup -3.9 ps at SS in ``short`` on 1 endpoint (``u_seq.seed[7]_reg`` into lane 0), output hold in ``shift`` -65.4 to -73.8 ps
+     - setup -115.7 ps at SS in ``short`` on 8 endpoints (``u_seq.drain_reg`` and ``u_seq.seed[12]_reg`` into lanes 0 and 1); every other mode and corner met
      - 0 ps
-   * - slew at SS
-     - 3 pins (2 at TT and FF): 701 ps and 487 ps at the first flops of the top's scan chains 32 and 35, and 328 ps on one read-chain pin
-     - the cells' limits, 320 ps at the two scan flops
-   * - clock slew at TT
-     - 60.4 ps on 3 of 3,815 pins (coder flops behind an LVT copy of a clock gate)
-     - 60 ps
+   * - slew in the top, sign-off
+     - 2 pins over at SS in every mode: 330.7 ps and 320.6 ps
+     - 320 ps
    * - macro overlap in the sign-off tool
      - 8 overlaps, one at each lane's notch
      - no overlap
 
-In ``shift`` every tree runs on ``scan_clk``, and the ``clk_rd`` and ``hclk`` trees reach their flops about 290 ps before the TDC tree, whose mean the port budgets count from. The outputs launched from the early trees therefore miss hold against the tester's strobe. The top's own scan inputs are held low by case analysis in every functional mode, so no repair saw their nets.
+The top's repair and its sign-off see each lane through its Liberty view, whose inputs carry no slew limit, so the long control nets from the sequencer to the lanes were never buffered for the lanes' first cells. Only a flat reading of both netlists shows them, and it shows the setup miss that follows from them. These paths lie inside the block, between two of its registers, so the hand-off views, which time the block at its ports, neither show them nor change them. The same held for top run 15 (103 pins, up to 1,004.4 ps), whose flat setup still passed.
 
-The macro overlap is a fault of the tool. It compares bounding boxes, so it counts each staging memory in its lane's notch as an overlap. The project's own check compares the lanes' notched outlines instead and finds no overlap on the final layout. Because of it, the sign-off tool can give the top no better verdict than SIGNOFF OPEN. The sign-off record has no row for the top yet, and the row is written once the top passes.
+The macro overlap is a fault of the tool. It compares bounding boxes, so it counts each staging memory in its lane's notch as an overlap. The project's own check compares the lanes' notched outlines instead and finds no overlap on the final layout. Because of it, the sign-off tool can give the top no better verdict than SIGNOFF OPEN.

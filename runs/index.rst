@@ -3,6 +3,8 @@ Runs
 
 Each row is one run that decided something. Up to placement, slack is at the slow corner with ideal clocks and parasitics estimated from placement, in the ``short`` and ``long`` modes. Routed rows give the sign-off's figures over all corners.
 
+The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` and ``hcmp_lane_place.png`` come from the release run (lane run 9 and top run 16; the lane's placement picture is of the release build's placement, whose routed result equals lane run 9's), and ``hcmp_lane_route.png`` from lane run 9, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
+
 .. list-table::
    :header-rows: 1
 
@@ -248,6 +250,16 @@ Each row is one run that decided something. Up to placement, slack is at the slo
      - 0
      - 0 outside the stock classes, 0 router markers, LVS passed
      - 556.42 x 187.38 um (2.97 : 1), 22,371 cells, 52.6% of the top's own area, SLVT 11.1%
+   * - top run 16, the release run (``release.rst``)
+     - ee0cdc9 (built), 1cf44ab (judged)
+     - top
+     - sign-off, after the setup ECO
+     - met in every mode and corner (sign-off); flat -115.7 at SS in ``short``
+     - 0
+     - met, worst +2.9 at FF
+     - 0
+     - 0 outside the stock classes, 0 router markers, LVS passed
+     - 556.42 x 187.38 um (2.97 : 1), 22,152 cells, 52.5% of the top's own area, SLVT 9.9%
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -360,4 +372,27 @@ Each row is one run that decided something. Up to placement, slack is at the slo
    * - ``make LEVEL=flat scan-sim`` on the final netlists of lane run 9 and top run 15
      - 86d1dd1
      - 72 passed, 0 failed (36 chains) in 2,937 s
-
+   * - ``SIGNOFF_CLEAN=1 make signoff THREADS=8`` on a clean clone (``release.rst``)
+     - ee0cdc9
+     - both levels built from nothing (lane 3,043 s, identical to lane run 9; top 5,855 s, top run 16); the sign-off and check steps failed at once, since they started before the sign-off runs had written the netlists they read; stopped
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 6 cores beside an 8-thread flow run
+     - ee0cdc9
+     - 10 passed, 0 failed in 1,172 s
+   * - ``signoff run signoff/hcmp_lane.toml --release -j 6`` on lane run 9 from the release build
+     - ee0cdc9
+     - SIGNOFF PASS, 29 checks, 1,498 s
+   * - ``make signoff THREADS=8`` on the release build (nothing rebuilt)
+     - 1cf44ab
+     - 12 of 14 steps passed in 106 min; failed ``signoff-hcmp`` (killed by the out-of-memory killer) and ``flat-timing`` (115 passed, 2 failed: -115.7 ps at SS in ``short``); lane SIGNOFF PASS (29 checks), final-targets 20 of 20 and 35 of 35, clock-check 18 and 18 (512.5 ps, 61.6 ps at SS), scan-sim 8, 8 and 72 of 72, xcheck 16 of 16, switch-sim 6 of 6
+   * - ``signoff run signoff/hcmp.toml --record -j 4`` on top run 16
+     - 1cf44ab
+     - SIGNOFF FAIL: 26 passed; ``slack`` and ``record`` failed only on stale pending rows (removed), ``electrical`` on 2 slew pins; open ``macros``; the top's first row in ``runs/signoff.csv``
+   * - ``make switch-sim-timed`` on lane run 9 and top run 16 (``switch_sim_timed.rst``)
+     - 1cf44ab
+     - SS and FF, 18 passed, 0 failed in 5,531 s; shortest phase 0.482 ns (SS, allowed 0.482 ns), longest settling 9.388 ns
+   * - flat slew count, ``report_check_types -max_slew`` in the flat-timing session, ``short`` at SS, by hand
+     - 1cf44ab
+     - top run 16: 105 pins over, 103 in the lanes, up to 1,012.8 ps; top run 15: 103 pins, 102 in the lanes, up to 1,004.4 ps
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 6 cores beside a sign-off run
+     - 1cf44ab
+     - 10 passed, 0 failed in 1,330 s

@@ -1,5 +1,99 @@
-Timed clock-switch simulation, lane run 8 and top run 13
-========================================================
+Timed clock-switch simulation on the release layouts
+====================================================
+
+Lane run 9 and top run 16 (release 1.0)
+---------------------------------------
+
+``make switch-sim-timed SIGNOFF_DIR_hcmp_lane=build/signoff/hcmp_lane SIGNOFF_DIR_hcmp=build/signoff/hcmp`` ran with the bench and scripts of commit 1cf44ab on the final netlists and parasitics that ``make signoff`` of the release run gave (lane netlist ``9370bbb0``, top netlist ``929450b7``), one run at SS and one at FF, side by side with one thread each, beside other runs of the release. Each run made twelve switches each way with near-edge requests and random phases, stopped ``clk_tdc_b`` and then ``clk_tdc_a`` for 105 ns ahead of a switch to it, and passed every item::
+
+   == switch-sim-timed: annotation of .../SS.*.sdf passed: 229632 cells with 503288 arcs sent and none refused, 320669 of 320669 interconnects annotated
+   == switch-sim-timed SS: pulse width              passed  163165 phases, 0 short, shortest 0.482 ns
+   == switch-sim-timed SS: settling                 passed  319522 samples, 0 wrong (0 late, 0 edges, 0 levels), longest 9.388 ns
+   == switch-sim-timed SS: one source at line start passed  24 lines, 0 mixed
+   == switch-sim-timed FF: pulse width              passed  163087 phases, 0 short, shortest 0.489 ns
+   == switch-sim-timed FF: settling                 passed  319366 samples, 0 wrong (0 late, 0 edges, 0 levels), longest 9.324 ns
+   == switch-sim-timed FF: stopped source           passed  2 switches after a stop of the new source, 0 with it still stopped
+   == switch-sim-timed: done in 5531 s, logs in build/hcmp/checks/switch_timed
+   18 passed, 0 failed
+
+.. list-table:: Per multiplexer, lane run 9 and top run 16
+   :header-rows: 1
+
+   * - Multiplexer
+     - SS shortest phase (ns)
+     - SS phase allowed (ns)
+     - SS longest settling (ns)
+     - FF shortest phase (ns)
+     - FF phase allowed (ns)
+     - FF longest settling (ns)
+   * - top
+     - 0.489
+     - 0.489
+     - 9.190
+     - 0.497
+     - 0.495
+     - 9.241
+   * - ``u_lane0``
+     - 0.485
+     - 0.485
+     - 9.371
+     - 0.493
+     - 0.493
+     - 9.309
+   * - ``u_lane1``
+     - 0.485
+     - 0.485
+     - 9.371
+     - 0.493
+     - 0.493
+     - 9.309
+   * - ``u_lane2``
+     - 0.482
+     - 0.482
+     - 9.388
+     - 0.490
+     - 0.490
+     - 9.324
+   * - ``u_lane3``
+     - 0.483
+     - 0.483
+     - 9.385
+     - 0.489
+     - 0.489
+     - 9.321
+   * - ``u_lane4``
+     - 0.483
+     - 0.483
+     - 9.379
+     - 0.490
+     - 0.490
+     - 9.316
+   * - ``u_lane5``
+     - 0.483
+     - 0.483
+     - 9.379
+     - 0.490
+     - 0.490
+     - 8.349
+   * - ``u_lane6``
+     - 0.484
+     - 0.484
+     - 9.381
+     - 0.490
+     - 0.490
+     - 9.319
+   * - ``u_lane7``
+     - 0.484
+     - 0.484
+     - 9.380
+     - 0.491
+     - 0.491
+     - 9.318
+
+As on the earlier layouts, every shortest phase is a steady phase of a source, not one made by a switch: the phase allowed is 500 ps less the larger difference between that source's rising and falling latency to the output, which the bench learns from the output itself (at SS, ``clk_tdc_a`` reaches the lane multiplexers' outputs 200 to 215 ps after its rising pin edge and 215 to 232 ps after its falling one). The longest settling, 9.388 ns at SS, lies 3.4 ns inside the 12.8 ns of eight ``clk_tdc_b`` cycles. The assertions' negative runs (below) were made on lane run 8 and top run 13 and not repeated on these layouts.
+
+Lane run 8 and top run 13
+-------------------------
 
 The clock-switch bench ran on the final netlists of lane run 8 and top run 13 with the delays of their layouts, one run at SS and one at FF (``make switch-sim-timed`` with the bench and scripts of ab6eb61, on copies of ``build/signoff/hcmp_lane`` and ``build/signoff/hcmp`` with lane netlist ``b4c4c50b`` and top netlist ``e9f2df83``). The SDF of each corner came from one OpenSTA session that read both levels and their parasitics. Each run made twelve switches each way, requested near all four source edges and at random phases, and stopped the idle source for 105 ns during the line before the fifth switch of each direction. Both runs passed every item::
 
@@ -13,7 +107,7 @@ The clock-switch bench ran on the final netlists of lane run 8 and top run 13 wi
 The whole command took 109 minutes at one thread per corner. About 70 minutes of it is Icarus annotating the SDF, which looks every name up by a linear search of a scope of some 26,000 cells. The simulation of 11 us took about 35 minutes.
 
 Results
--------
+~~~~~~~
 
 Settling runs from the sequencer's select change to the first rising edge of the new source at the multiplexer's output. The phase allowed is 500 ps less the larger difference between a source's rising and falling latency to that output.
 
@@ -114,7 +208,7 @@ Every shortest phase is a steady ``clk_tdc_a`` phase, not one made by a switch. 
      - 7 passed, 0 failed
 
 Near-edge requests
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The run before it on the same layouts, with an earlier version of the bench, failed one item at each corner::
 
@@ -123,7 +217,7 @@ The run before it on the same layouts, with an earlier version of the bench, fai
 The bench ties the idle source's edges to the running source's rising edges at the pins, so that the select lands 20 ps from an edge of the new source. With delays the select leaves the sequencer a clock-tree delay and a clock-to-output delay after the pin edge that launches it, so the requests missed the edges even after the eight extra switches. The bench now measures that delay at each select change and places the locked edges from it, and both corners covered all four edges within the twelve switches each way.
 
 Negative cases
---------------
+~~~~~~~~~~~~~~
 
 ``make switch-sim-timed-negative`` ran the three bad inputs of ``scripts/switch_sim/README.rst`` at SS, two switches each way, and every assertion fired where it was meant to (5 passed, 0 failed, 51 minutes)::
 
@@ -155,7 +249,7 @@ Negative cases
 In the ``mixed`` case ``settled_in_time`` did not fire for lane 7. Its monitor learned a ``clk_tdc_b`` latency from the first output edge after 12.8 ns, which came from ``clk_tdc_a``, and then took an old-source edge for the new one. ``settled_edge`` and ``one_source`` fired on the same fault, so the fault did not pass, but a monitor that learns its latencies from the output it judges can be misled on the first switch to a source.
 
 Not checked
------------
+~~~~~~~~~~~
 
 * Icarus runs no timing checks, so a synchronizer flop that samples the select or the other source's enable near its clock edge takes one value or the other at once. Metastability and its resolution time are not modelled.
 * Icarus keeps one delay per pin pair and edge. Conditional arcs were merged to their worst case at SS and their best at FF, and each run took one value of each SDF triple.
