@@ -396,3 +396,6 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
    * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 6 cores beside a sign-off run
      - 1cf44ab
      - 10 passed, 0 failed in 1,330 s
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 8 cores, otherwise idle machine
+     - 2392f2b
+     - 10 passed, 0 failed in 995 s

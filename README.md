@@ -8,7 +8,7 @@ Kurtatsch-HCMP is the histogram accumulator and bit-plane compressor of a stacke
 Release 1.0
 -----------
 
-Release 1.0 is commit 1cf44ab. The commit after it adds only the release run's records, its open-item rows and its rows in `runs/signoff.csv`, and these documents. Every figure in the table below comes from the release run (`runs/release.rst`): `SIGNOFF_CLEAN=1 make signoff THREADS=8` on a clean clone of commit ee0cdc9 built both levels from nothing (lane run 9 again, byte for byte in its routed database, netlist and views; top run 16), and `make signoff THREADS=8` on commit 1cf44ab, whose flow, constraints and settings equal ee0cdc9's, found every stage current, rebuilt nothing, and ran the sign-off runs and the project's checks on those layouts.
+Release 1.0 is commit 1cf44ab. The commits after it add only the release run's records, its open-item rows and its rows in `runs/signoff.csv`, and these documents. Every figure in the table below comes from the release run (`runs/release.rst`): `SIGNOFF_CLEAN=1 make signoff THREADS=8` on a clean clone of commit ee0cdc9 built both levels from nothing (lane run 9 again, byte for byte in its routed database, netlist and views; top run 16), and `make signoff THREADS=8` on commit 1cf44ab, whose flow, constraints and settings equal ee0cdc9's, found every stage current, rebuilt nothing, and ran the sign-off runs and the project's checks on those layouts.
 
 * `hcmp_lane` is signed off: SIGNOFF PASS with 29 checks in `make signoff`, and SIGNOFF PASS under the release bars (`signoff run --release`).
 * `hcmp` is **not signed off**. Its full sign-off run (with `--record`) gave SIGNOFF FAIL with 26 checks passed: every timing item met, `slack` and `record` failed only on pending rows that had nothing left to excuse (now removed), `electrical` on 2 slew pins, and `macros` stayed open on the tool's fault. `signoff run --release` gave SIGNOFF FAIL on the same four checks, `macros` among them since the release bars fail an open item. With the committed pending list (`hcmp:electrical` and the `tool:` row `hcmp:macros`) no full run has been made. Flat timing, which reads the lanes' netlists, misses setup by 115.7 ps at SS, from slews of up to 1,012.8 ps at the lanes' first cells that neither sign-off nor the flow sees (see Open).
@@ -88,7 +88,7 @@ Test command
 make ci
 ```
 
-It runs the lock comparison and the reference model's self-checks, then two groups side by side: `signoff run --only lock,design,bench,coverage,mutants` of the top, and that of the lane followed by the lane's flow through placement with its gate and target checks and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. On clean clones with an empty HOME and no standard input, on 6 cores beside other runs, it took 1,172 s on commit ee0cdc9 and 1,330 s on commit 1cf44ab (10 passed, 0 failed each).
+It runs the lock comparison and the reference model's self-checks, then two groups side by side: `signoff run --only lock,design,bench,coverage,mutants` of the top, and that of the lane followed by the lane's flow through placement with its gate and target checks and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. On clean clones with an empty HOME and no standard input it took 1,172 s on commit ee0cdc9 and 1,330 s on commit 1cf44ab on 6 cores beside other runs, and 995 s on commit 2392f2b on 8 cores of an otherwise idle machine (10 passed, 0 failed each).
 
 Other targets
 -------------
