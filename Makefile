@@ -93,6 +93,11 @@ model-check:
 model:
 	sh model/murphi/run.sh
 
+# The formal runs that answer the mutants that no port shows
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 tb/formal/mutant_proofs.py --out build/formal
+
 # Checks of every landing (the README's test command)
 .PHONY: ci
 ci:

@@ -64,6 +64,10 @@ GROUTE_REPAIR_hcmp := 1
 GROUTE_SLEW_MARGIN_hcmp := 30
 export GROUTE_SLEW_MARGIN = $(GROUTE_SLEW_MARGIN_$(LEVEL))
 GROUTE_HOLD_MODES_hcmp := $(HOLD_MODES_hcmp)
+# The hold sessions route again, and the detailed router follows the last route, on which top run 16
+# read 7 pins over the slew limit that the first session's repair had mended: design repair runs
+# once more on the last route (see flow/route/slew.tcl).
+GROUTE_AFTER_hcmp := flow/route/slew.tcl
 DRT_END_ITERATION_hcmp := 64
 
 # ECO

@@ -97,10 +97,29 @@ foreach corner $::env(VIEW_CORNERS) {
     }
   }
 
-  # Keep the clock-to-output of dl_valid at the smallest load for the corner comparison
+  # Every data input carries the slew limit that the top must hold (see write.tcl)
   set channel [open $path r]
   set text [read $channel]
   close $channel
+  set inputs 0
+  set unlimited {}
+  foreach {-> name body} [regexp -all -inline {pin\("([^"]+)"\) \{\n\s*direction : input;\n([^\n]*)\n} $text] {
+    if {[string match *clock* $body]} {
+      continue
+    }
+    incr inputs
+    if {![regexp {max_transition : ([0-9.]+);} $body -> limit] || $limit <= 0} {
+      lappend unlimited $name
+    }
+  }
+  if {$inputs == 0} {
+    report_item 0 "$corner view: no data input found for the slew limit"
+  } else {
+    report_item [expr {[llength $unlimited] == 0}] \
+      "$corner view: [expr {$inputs - [llength $unlimited]}] of $inputs data inputs with a max_transition[expr {[llength $unlimited] ? ", first without [lrange $unlimited 0 4]" : ""}]"
+  }
+
+  # Keep the clock-to-output of dl_valid at the smallest load for the corner comparison
   set start [string first {pin("dl_valid")} $text]
   set end [string first {pin(} $text [expr {$start + 1}]]
   if {$start < 0} {

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing
-# Two groups run side by side: the top's function checks, and the lane's function checks followed by
-# the flow steps. Each step writes its result to a file of its own, and the summary counts them.
+# Three groups run side by side: the top's function checks, the lane's function checks followed by
+# the flow steps, and the formal runs that answer the mutants that no port shows. Each step writes its result to a file of its own, and the summary counts them.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -53,14 +53,22 @@ lane_group() {
     --out "$out/early_hcmp"
 }
 
+# The mutants that no port shows, answered by equivalence and property proofs (about nine minutes,
+# mostly on one core)
+proof_group() {
+  step mutant_proofs python3 tb/formal/mutant_proofs.py --out "$out/formal" --jobs 2
+}
+
 top_group &
 top_pid=$!
 lane_group &
 lane_pid=$!
-wait "$top_pid" "$lane_pid"
+proof_group &
+proof_pid=$!
+wait "$top_pid" "$lane_pid" "$proof_pid"
 
 # Sum up: every step that the script names must have a result
-expected="lock model signoff_hcmp signoff_hcmp_lane lane_place lane_gate lane_targets lane_early top_synth top_early"
+expected="lock model signoff_hcmp signoff_hcmp_lane lane_place lane_gate lane_targets lane_early top_synth top_early mutant_proofs"
 passed=0
 failed=0
 failures=()

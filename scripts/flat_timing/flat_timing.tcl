@@ -77,5 +77,37 @@ foreach {group pins} $groups {
   }
 }
 
+# Check slew and capacitance on every pin, across the levels
+# Each level's sign-off checks its own pins against their limits, and reads the other level through
+# its views: the top's nets into the lanes end on the lanes' first cells, which only this flat
+# reading sees. A report without its summary lines fails.
+set limits_file $report_prefix.limits.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $limits_file
+set channel [open $limits_file]
+set text [read $channel]
+close $channel
+set over {}
+foreach line [split $text "\n"] {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+    lappend over [list $pin $limit $value]
+  } elseif {[string match *VIOLATED* $line]} {
+    report_item 0 "$label slew and capacitance: unparsed report line '$line'"
+  }
+}
+set worst [lindex [lsort -real -decreasing -index 2 [lmap item $over {
+  list [lindex $item 0] [lindex $item 1] [expr {[lindex $item 2] - [lindex $item 1]}]}]] 0]
+report_item [expr {[llength $over] == 0}] [format "%s slew and capacitance: %d pins over their limits%s" \
+  $label [llength $over] [expr {[llength $over] ? [format ", worst %s by %.1f over %.1f" \
+  [lindex $worst 0] [lindex $worst 2] [lindex $worst 1]] : ""}]]
+if {[llength $over]} {
+  set inside 0
+  foreach item $over {
+    if {[lindex [split [lindex $item 0] /] 0] in $blocks} {
+      incr inside
+    }
+  }
+  puts "   $inside of them inside the lanes, all in $limits_file"
+}
+
 report_total
 exit [expr {$failed > 0}]
