@@ -9,14 +9,6 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set label "$mode $corner"
 
-# Stop the session with a failed item
-# A missing input or an unreadable report must never turn into a pass.
-proc cannot_run {text} {
-  report_item 0 $text
-  report_total
-  exit 1
-}
-
 if {![info exists ::env(CORNER_LIBS_$corner)]} {
   cannot_run "$label: no Liberty is named for the corner $corner"
 }
@@ -27,32 +19,9 @@ foreach file [concat $::env(NETLISTS) $::env(DESIGN_SPEF) $::env(BLOCK_SPEF) $co
   }
 }
 
-# Read the corner's Liberty
-# The kit's clock gate gives its falling arc a condition that holds whenever the gate is open. With
-# scan_en held high in shift, OpenSTA then drops the unconditional arc and passes no rising edge, so
-# every gated register would be left unclocked. A run-time copy of the sequential Liberty without
-# that condition is read instead, as in the flow gate.
+# Read the corner's Liberty, the sequential views without the clock gates' held-open condition
 puts "== $check $label: reading the $corner Liberty"
-set work $::env(LIBERTY_WORK)
-file mkdir $work
-foreach lib $corner_libs {
-  if {[string match *_SEQ_* [file tail $lib]]} {
-    set copy $work/[file tail $lib]
-    if {![file exists $copy]} {
-      set channel [open $lib r]
-      set text [read $channel]
-      close $channel
-      regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-      set partial $copy.[pid]
-      set channel [open $partial w]
-      puts -nonewline $channel $text
-      close $channel
-      file rename -force $partial $copy
-    }
-    set lib $copy
-  }
-  read_liberty $lib
-}
+read_corner_liberty $corner_libs $::env(LIBERTY_WORK)
 
 # Link the netlists
 set design $::env(DESIGN)

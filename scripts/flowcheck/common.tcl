@@ -234,3 +234,38 @@ proc macro_instances {block} {
 proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
+
+# Stop the session with a failed item
+# A missing input or an unreadable report must never turn into a pass.
+proc cannot_run {text} {
+  report_item 0 $text
+  report_total
+  exit 1
+}
+
+# Read a corner's Liberty
+# The kit's clock gate gives its falling arc a condition that holds whenever the gate is open. With
+# scan_en held high in shift, OpenSTA then drops the unconditional arc and passes no rising edge, so
+# every gated register would be left unclocked. The sequential views are therefore read from
+# run-time copies without that condition, in the folder WORK, as sign-off and the flow read them.
+proc read_corner_liberty {libs work} {
+  file mkdir $work
+  foreach lib $libs {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set copy $work/[file tail $lib]
+      if {![file exists $copy]} {
+        set channel [open $lib r]
+        set text [read $channel]
+        close $channel
+        regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+        set partial $copy.[pid]
+        set channel [open $partial w]
+        puts -nonewline $channel $text
+        close $channel
+        file rename -force $partial $copy
+      }
+      set lib $copy
+    }
+    read_liberty $lib
+  }
+}

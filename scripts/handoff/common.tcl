@@ -3,38 +3,6 @@
 source scripts/flowcheck/common.tcl
 fconfigure stdout -buffering line
 
-# Stop the session with a failed item
-proc cannot_run {text} {
-  report_item 0 $text
-  report_total
-  exit 1
-}
-
-# Read a corner's Liberty
-# The sequential views are read without the clock gates' held-open condition, as sign-off reads
-# them. With it, scan_en held high in shift leaves every gated flop unclocked.
-proc read_corner_liberty {libs work} {
-  file mkdir $work
-  foreach lib $libs {
-    if {[string match *_SEQ_* [file tail $lib]]} {
-      set copy $work/[file tail $lib]
-      if {![file exists $copy]} {
-        set channel [open $lib r]
-        set text [read $channel]
-        close $channel
-        regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-        set partial $copy.[pid]
-        set channel [open $partial w]
-        puts -nonewline $channel $text
-        close $channel
-        file rename -force $partial $copy
-      }
-      set lib $copy
-    }
-    read_liberty $lib
-  }
-}
-
 # Read a SPEF with the divider that it names
 proc read_spef_file {file} {
   set channel [open $file r]
