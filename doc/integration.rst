@@ -5,6 +5,8 @@ Kurtatsch-HCMP is the histogram accumulator and bit-plane compressor of a stacke
 
 This guide describes release 1.0 (commit 1cf44ab): lane run 9 and top run 16, both built from nothing by the release run (`runs/release.rst`). The lane is signed off; the top is not, and its open items include slew and setup misses that only flat timing shows (see `Estimates and open items`_). Every figure in this guide names the run that made it.
 
+Since the release, top run 18 (`runs/lane_input_slew.rst`) rebuilt the top on the same lane layout with the same floorplan, pins and supplies: the lane's views now limit the slew at each lane input (60 ps at the pixel inputs, 200 ps elsewhere), the top's sign-off gives SIGNOFF OPEN with only the tool's `macros` row open, and flat timing has no slew violation and meets setup, but misses hold by 3.1 ps at FF in `short` on 27 pixel inputs into the lanes. Its hand-off was built and read back (264 of 264); the tables of this guide have not been rewritten on it and still give top run 16's figures.
+
 Views
 -----
 

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Up to placement, slack is at the slow corner with ideal clocks and parasitics estimated from placement, in the ``short`` and ``long`` modes. Routed rows give the sign-off's figures over all corners.
 
-The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` and ``hcmp_lane_place.png`` come from the release run (lane run 9 and top run 16; the lane's placement picture is of the release build's placement, whose routed result equals lane run 9's), and ``hcmp_lane_route.png`` from lane run 9, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
+The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` and ``hcmp_route_small.png`` come from top run 18, ``hcmp_lane_place.png`` from the release run (its placement, whose routed result equals lane run 9's), and ``hcmp_lane_route.png`` from lane run 9, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +260,26 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
      - 0
      - 0 outside the stock classes, 0 router markers, LVS passed
      - 556.42 x 187.38 um (2.97 : 1), 22,152 cells, 52.5% of the top's own area, SLVT 9.9%
+   * - top run 17, views with 200 ps on every lane input (``lane_input_slew.rst``)
+     - cf61ddc's flow without the pixel inputs' 60 ps
+     - top
+     - global route; stopped
+     - -138.9 (last route) / not timed
+     - -14,159.2 (last route)
+     - met at global route
+     - 0
+     - not run
+     - 372 lane pixel inputs missing setup by up to 143.5 ps behind slow hold cells
+   * - top run 18 (``lane_input_slew.rst``)
+     - cf61ddc (built), f7f2a45 (judged)
+     - top
+     - sign-off, after the setup ECO
+     - +30.4 / +185.9 (sign-off, SS); flat met
+     - 0
+     - met, worst +1.1 at FF (sign-off); flat -3.1 at FF in ``short`` (27 pixel inputs)
+     - 0
+     - 0 outside the stock classes, 0 router markers, LVS passed
+     - 556.42 x 187.38 um (2.97 : 1), 22,499 cells, 52.7% of the top's own area, SLVT 11.6%
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -399,3 +419,27 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
    * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 8 cores, otherwise idle machine
      - 2392f2b
      - 10 passed, 0 failed in 995 s
+   * - ``make flat-timing`` with its new slew and capacitance item, on lane run 9 and top run 16 (``short`` at SS, and ``shift`` at FF)
+     - cf61ddc, f7f2a45
+     - ``short`` SS: 11 passed, 3 failed (control -115.7 ps, setup, 105 pins over their limits, 103 in the lanes); ``shift`` FF: 13 passed, 1 failed (85 pins over, all in the lanes)
+   * - view read-back (``flow/views/check.tcl``) on the release views and on the views with input limits
+     - cf61ddc
+     - release views: 13 passed, 3 failed (no data input with a ``max_transition``, each corner); new views: 16 passed, 0 failed
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 6 cores beside a flow run
+     - cf61ddc
+     - 11 passed, 0 failed in 1,339 s (the mutant proofs among them, 626 s)
+   * - ``signoff run signoff/hcmp.toml --record -j 6`` on top run 18
+     - f7f2a45
+     - SIGNOFF OPEN: 28 passed; open ``macros`` (tool row) only; 14 figures written to ``runs/signoff.csv``
+   * - ``make LEVEL=hcmp clock-check``, ``flat-timing``, ``final-targets`` on top run 18
+     - f7f2a45
+     - 18 passed (518.1 ps and 70.4 ps at SS); 125 passed, 1 failed (hold -3.1 ps at FF in ``short``, 27 pixel inputs); 35 of 35
+   * - ``make LEVEL=hcmp scan-sim``, ``make LEVEL=flat scan-sim``, ``make xcheck``, ``make switch-sim`` on the final netlists of lane run 9 and top run 18
+     - f7f2a45
+     - 8 of 8; 72 of 72 in 3,761 s; 16 of 16; 6 of 6 (shortest phase 0.500 ns, settled within 9.246 ns)
+   * - ``make switch-sim-timed`` on lane run 9 and top run 18 (``lane_input_slew.rst``)
+     - f7f2a45
+     - SS and FF, 18 passed, 0 failed in 5,972 s; shortest phase 0.483 ns (SS, allowed 0.481 ns), longest settling 9.391 ns
+   * - ``make handoff HANDOFF_JOBS=3 THREADS=1`` on lane run 9 and top run 18
+     - f7f2a45
+     - 264 passed, 0 failed in 2,656 s
