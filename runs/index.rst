@@ -443,3 +443,9 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
    * - ``make handoff HANDOFF_JOBS=3 THREADS=1`` on lane run 9 and top run 18
      - f7f2a45
      - 264 passed, 0 failed in 2,656 s
+   * - ``SIGNOFF_CLEAN=1 make signoff THREADS=8 CORES=8-14`` on a clean clone (``lane_input_slew.rst``)
+     - f7f2a45
+     - both levels built from nothing, byte for byte lane run 9 and top run 18 (the GDS but its time stamps); 7 steps passed (builds, lane sign-off PASS with 29 checks, final-targets at both levels, the lane's scan-sim and clock-check); stopped by the session's end during the top's sign-off run
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 6 cores beside a sign-off run
+     - c8cfe93
+     - 11 passed, 0 failed in 1,390 s

@@ -91,3 +91,8 @@ On commit f7f2a45, with the lane's sign-off folder of lane run 9 (its layout unc
 * ``make switch-sim`` on the final netlists, without delays: 6 of 6, shortest phase 0.500 ns, settled within 9.246 ns (1,801 s).
 * ``make switch-sim-timed`` with SDF from lane run 9 and top run 18 at SS and FF: 18 passed, 0 failed in 5,972 s; shortest phase 0.483 ns at SS (a steady phase of ``clk_tdc_a``, allowed down to 0.481 ns by the stated rise and fall allowance) and 0.490 ns at FF; longest settling 9.391 ns at SS and 9.322 ns at FF.
 * ``make handoff HANDOFF_JOBS=3 THREADS=1``: 264 passed, 0 failed in 2,656 s. Its load check of the top read the worst slacks at SS in ``short`` as sign-off did (setup +30.4 ps, hold +14.5 ps); at FF it read setup +201.1 ps and hold +1.2 ps, where sign-off reads +183.0 ps and +1.1 ps. The hand-off does not compare its slacks with sign-off's, and the difference at FF has not been traced.
+
+Clean run
+---------
+
+``SIGNOFF_CLEAN=1 make signoff THREADS=8 CORES=8-14`` on a clean clone of commit f7f2a45, beside the runs above, removed both build folders and rebuilt the lane in 3,873 s and the top in 7,568 s. Both came out byte for byte as lane run 9 and top run 18: the lane's routed and final databases and its three views, and the top's global route, routed, ECO and final databases, DEF and netlist; the top's GDS has the same size and differs only in the time stamps of its BGNLIB and BGNSTR records (197 records). Of its steps, ``signoff-hcmp_lane`` (SIGNOFF PASS, 29 checks), ``final-targets`` at both levels, ``scan-sim-hcmp_lane`` and ``clock-check-hcmp_lane`` passed. Its top sign-off run and the checks after it had not ended when the records were committed, and the session's end stops them, so the run has no summary line.

@@ -52,7 +52,8 @@ Open:
 
 * Flat hold at FF in `short`: -3.1 ps on 27 pixel inputs into the lanes (the worst ten all into lane 4; in `long` the same kind of path meets by +3.2 ps), where the top's sign-off, reading the lanes as their views, gives +1.1 ps on the same path. A separate FF timing of the top's global route database, on its own global route, read the worst of them at +16.8 ps (the flow's hold margin is 15 ps); after detailed routing the reference of the pixel inputs' budget, the mean clock arrival of the registers, came out about 14 ps earlier at FF, and flat timing, which counts the lanes' flops in that mean, reads it 4.2 ps earlier still. Top run 16 met flat hold with the same hold margin, since its pixel paths had slower cells. A fix in the flow: a larger hold margin on the pixel inputs than the 15 ps of the rest, or a hold session on the routed database; not yet done.
 * `hcmp:macros` is a fault of the tool (`tool:` row, tried again with signoff 1.6d on top run 18): it compares bounding boxes, so each staging memory in its lane's notch counts as an overlap. `flow/place/check_overlap.tcl` on the notched outlines stands in; it finds no overlap. The top can therefore give SIGNOFF OPEN at best.
-* `make signoff` from a clean checkout: `SIGNOFF_CLEAN=1 make signoff THREADS=8` of commit f7f2a45 was started in a clone of its own beside the runs above. It rebuilt the lane in 3,873 s, byte for byte lane run 9 (routed database and views), and the top's global route database byte for byte that of top run 18; its sign-off runs and checks had not ended when this commit was made, so none of its results is in this README. A clean `make signoff` that ran to its end has not been recorded yet.
+* `make signoff` from a clean checkout: `SIGNOFF_CLEAN=1 make signoff THREADS=8 CORES=8-14` of commit f7f2a45 ran in a clone of its own beside the runs above. It rebuilt the lane in 3,873 s, byte for byte lane run 9 (routed database, netlist, views), and the top in 7,568 s, byte for byte top run 18 (routed, ECO and final databases, DEF, netlist; the GDS differs only in the time stamps of its library and structure records). Its steps `signoff-hcmp_lane` (SIGNOFF PASS, 29 checks), `final-targets` at both levels, and the lane's `scan-sim` and `clock-check` passed; its top sign-off run and the remaining checks were still running when this commit was made, and they end with the session, so this run has no summary line. Its `flat-timing` step would read the same layout as the flat timing above and fail on the same hold miss. A clean `make signoff` that ran to its end has not been recorded.
+* Fix of the flat hold miss, not yet made: an extra hold uncertainty between `clk_tdc` and the lanes' clock pins in the top's constraints (sign-off would then read the same tightened budget), so that the hold sessions keep more margin on the pixel inputs, or a hold session on the routed database at FF.
 * Thin margins: the lane's setup slack is +2.6 ps at SS, on its P3 loop; the top's hold slack is +1.1 ps at FF (above).
 * The timed clock-switch simulation reads every lane multiplexer's low phase at about 483 to 485 ps at SS in steady state (top run 18; 482 to 485 ps in release 1.0), since the falling edges of `clk_tdc_a` reach the lanes 15 to 18 ps after the rising ones. Its assertion allows 500 ps less each output's measured rise and fall difference, so a literal 500 ps rule would fail in every cycle; a broken interlock gives pulses of 118 ps. The negative runs were made on lane run 8 and top run 13 only.
 * The top's sign-off rests on the lanes' Liberty views, and both levels on typical-only memory models, so their figures are estimates; flat timing and the top's hand-off views read the lanes' netlists and parasitics.
@@ -89,7 +90,7 @@ Test command
 make ci
 ```
 
-It runs the lock comparison and the reference model's self-checks, then three groups side by side: `signoff run --only lock,design,bench,coverage,mutants` of the top; that of the lane followed by the lane's flow through placement with its gate and target checks and `signoff run --early` at both levels; and the formal runs that answer the three mutants that no port shows (`make mutant-proofs`, about ten minutes, mostly on one core). It ends with a line `N passed, N failed`. On a clean clone with an empty HOME and no standard input it took 1,339 s on commit cf61ddc on 6 cores beside an 8-thread flow run (11 passed, 0 failed); before the proofs joined it, 995 s on commit 2392f2b on 8 cores of an otherwise idle machine (10 passed).
+It runs the lock comparison and the reference model's self-checks, then three groups side by side: `signoff run --only lock,design,bench,coverage,mutants` of the top; that of the lane followed by the lane's flow through placement with its gate and target checks and `signoff run --early` at both levels; and the formal runs that answer the three mutants that no port shows (`make mutant-proofs`, about ten minutes, mostly on one core). It ends with a line `N passed, N failed`. On clean clones with an empty HOME and no standard input it took 1,339 s on commit cf61ddc on 6 cores beside an 8-thread flow run and 1,390 s on commit c8cfe93 on 6 cores beside a sign-off run (11 passed, 0 failed each); before the proofs joined it, 995 s on commit 2392f2b on 8 cores of an otherwise idle machine (10 passed).
 
 Other targets
 -------------
