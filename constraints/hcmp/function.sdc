@@ -54,7 +54,16 @@ source [file dirname [info script]]/common.sdc
 set outside [at_mean_arrival $tdc_clock]
 set pixel_inputs [get_ports {pix_valid* pix_bin*}]
 set_input_delay {*}$outside -max $pixel_ps $pixel_inputs
-set_input_delay {*}$outside -min 0 $pixel_inputs
+# Hold margin of the flow's tree and global route sessions on the pixel inputs
+# Their budget counts from the mean clock arrival, which after detailed routing came about 14 ps
+# earlier at FF than on the global route: top run 18 held them by 16.8 ps at FF at global route and
+# by 1.1 ps in sign-off, and flat timing, which reads the lanes' inputs about 4 ps worse than their
+# views, missed by 3.1 ps on 27 of them. The flow's repair sessions of those two stages (STAGE cts
+# or groute) therefore take the pixel inputs' earliest arrival 10 ps sooner, so that their hold
+# repair leaves that much more. Every other reader (sign-off, the ECO's hold sessions, flat timing,
+# the hand-off) reads the budget itself, 0 ps.
+set pixel_min_ps [expr {[info exists ::env(STAGE)] && $::env(STAGE) in {cts groute} ? -10 : 0}]
+set_input_delay {*}$outside -min $pixel_min_ps $pixel_inputs
 set_output_delay {*}$outside -max $pixel_ps [get_ports pix_gate*]
 set_output_delay {*}$outside -min 0 [get_ports pix_gate*]
 

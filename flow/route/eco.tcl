@@ -5,8 +5,10 @@
 # database and gives the driver of each net over its limit the SLVT flavour of its master, which has
 # the same outline and pins, so that no wire changes. It repeats while that removes violations, for
 # at most ECO_ROUNDS rounds (3), and reports what is left. A level may also swap the cells of its
-# failing setup paths in the same way. A database without a change passes through unchanged, as a
-# copy of the routed database.
+# failing setup paths in the same way. Every level then times hold at the fast corner, one mode a
+# session, and slows the cells of paths under a margin to RVT where setup allows (see "Hold at the
+# fast corner" below). A database without a change passes through unchanged, as a copy of the routed
+# database.
 #
 # Design repair with new buffers and an incremental detailed route was tried first: on lane run 7 it
 # placed 3 cells and took the wires off 6 nets, but the router then took up every net again and had
@@ -16,8 +18,10 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
-puts "== eco $level: reading $build/6_3_route.odb"
-read_db $build/6_3_route.odb
+set hold_mode [expr {[info exists ::env(ECO_HOLD_MODE)] ? $::env(ECO_HOLD_MODE) : ""}]
+set source [expr {$hold_mode eq "" ? "$build/6_3_route.odb" : "$build/6_4_eco.odb"}]
+puts "== eco $level: reading $source"
+read_db $source
 set block [ord::get_db_block]
 source flow/cts/corners.tcl
 read_wire_models
@@ -49,7 +53,40 @@ proc limit_violations {file} {
   return $count
 }
 
-extract_routes routed
+extract_routes [expr {$hold_mode eq "" ? "routed" : "hold_$hold_mode"}]
+
+# Hold session of one mode at the fast corner
+# The stage runs this part of the script as a session of its own for each mode (ECO_HOLD_MODE set,
+# the fast corner alone, see "Hold at the fast corner" below). It lists every endpoint under the hold
+# margin with the cells of its worst path in a file for the main session, and ends.
+if {$hold_mode ne ""} {
+  read_mode $hold_mode
+  set margin $::env(ECO_HOLD_MARGIN)
+  set list [open $::env(ECO_HOLD_LIST) w]
+  set count 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin] {
+    set slack [expr {[$path_end slack] * 1e12}]
+    set endpoint [get_full_name [$path_end pin]]
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst ne "" && [get_full_name $inst] ni $cells} {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    puts $list [list $endpoint [format %.1f $slack] $cells]
+    incr count
+  }
+  close $list
+  puts [format "== eco %s: hold in %s at %s, WNS %.1f ps, %d endpoints under %s ps" \
+    $level $hold_mode $flow_corners [slack_ps min] $count $margin]
+  exit
+}
+
 read_mode short
 set before [report_mode short "routed"]
 set before_count [limit_violations $reports/eco_before.rpt]
@@ -165,17 +202,170 @@ if {$count > 0} {
 # Extraction drops the router's patches (the small shapes that meet the minimum area) from the
 # database in memory, and a lane written from it failed the sign-off's routing rules with 6,463
 # Min_Area markers on M2. So the stage applies the swaps to a fresh copy of the routed database.
-if {[llength $swaps] == 0} {
-  # The copy keeps the routed database's date, so it takes the present one for make.
-  file copy -force $build/6_3_route.odb $build/6_4_eco.odb
-  file mtime $build/6_4_eco.odb [clock seconds]
-} else {
-  set routed [odb::dbDatabase_create]
-  odb::read_db $routed $build/6_3_route.odb
-  set routed_block [[$routed getChip] getBlock]
-  foreach {name master} $swaps {
-    [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+proc write_eco_db {swaps} {
+  global build level
+  if {[llength $swaps] == 0} {
+    # The copy keeps the routed database's date, so it takes the present one for make.
+    file copy -force $build/6_3_route.odb $build/6_4_eco.odb
+    file mtime $build/6_4_eco.odb [clock seconds]
+  } else {
+    set routed [odb::dbDatabase_create]
+    odb::read_db $routed $build/6_3_route.odb
+    set routed_block [[$routed getChip] getBlock]
+    foreach {name master} $swaps {
+      [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+    }
+    odb::write_db $routed $build/6_4_eco.odb
+    odb::dbDatabase_destroy $routed
   }
-  odb::write_db $routed $build/6_4_eco.odb
+  puts "== eco $level: wrote $build/6_4_eco.odb"
 }
-puts "== eco $level: wrote $build/6_4_eco.odb"
+write_eco_db $swaps
+
+# Hold at the fast corner
+# The hold sessions of the tree and global route stages repair hold on estimated wires. After
+# detailed routing the top's clock arrives earlier at FF, and with it the mean arrival that the
+# pixel inputs' budget counts from: top run 18 held its pixel inputs by 16.8 ps at global route and
+# by 1.1 ps in sign-off, and flat timing, which reads the lanes' inputs about 4 ps worse than their
+# views, missed by 3.1 ps on 27 of them. So every level's routed database is timed again at the fast
+# corner in each mode (short, long and shift), each in a session of its own, since the top's clock
+# generated behind its switch mixes the corners' latencies when both are loaded. The cells on the
+# worst path to each endpoint under ECO_HOLD_MARGIN ps (8 unless set) take the RVT flavour of their
+# master (from SLVT or LVT), which has the same outline and pins, so that no wire changes. A cell
+# takes it only where its outputs keep ECO_HOLD_SETUP_GUARD ps of setup slack (40 unless set) in
+# the main session, and goes back to its flavour where, with the round's other swaps, they keep
+# less than half of that. On top run 18's routed database, one flavour step a round (SLVT to LVT,
+# then LVT to RVT) raised the worst hold at FF from 1.1 to 2.5 and then 5.1 ps, with setup unchanged.
+# The stage does this for at most ECO_HOLD_ROUNDS rounds (2), times hold once more, and reports what
+# is left.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? \
+  $::env(ECO_HOLD_MARGIN) : 8}]
+set hold_guard [expr {[info exists ::env(ECO_HOLD_SETUP_GUARD)] && $::env(ECO_HOLD_SETUP_GUARD) ne "" ? \
+  $::env(ECO_HOLD_SETUP_GUARD) : 40}]
+set hold_rounds [expr {[info exists ::env(ECO_HOLD_ROUNDS)] && $::env(ECO_HOLD_ROUNDS) ne "" ? \
+  $::env(ECO_HOLD_ROUNDS) : 2}]
+set hold_modes {short long shift}
+
+# Time hold in each mode in a session of its own, and gather the endpoints under the margin
+proc hold_sessions {round} {
+  global build level reports hold_margin hold_modes
+  set found {}
+  foreach mode $hold_modes {
+    set list $reports/eco_hold_${mode}.txt
+    set log $build/logs/6_4_eco_hold_${mode}_$round.log
+    file delete $list
+    if {[catch {exec env ECO_HOLD_MODE=$mode ECO_HOLD_MARGIN=$hold_margin ECO_HOLD_LIST=$list FLOW_CORNERS=fast \
+        [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) flow/route/eco.tcl >& $log} error]} {
+      error "the hold session of $mode (round $round) failed, see $log: $error"
+    }
+    if {![file exists $list]} {
+      error "the hold session of $mode (round $round) wrote no list, see $log"
+    }
+    set channel [open $log]
+    set summary [regexp -inline -line {^== eco .*: hold in .*$} [read $channel]]
+    close $channel
+    if {$summary eq ""} {
+      error "the hold session of $mode (round $round) left no summary, see $log"
+    }
+    puts "[lindex $summary 0] (round $round)"
+    set channel [open $list]
+    foreach line [split [string trim [read $channel]] "\n"] {
+      if {$line ne ""} {
+        lappend found [linsert $line 0 $mode]
+      }
+    }
+    close $channel
+  }
+  return $found
+}
+
+# The least setup slack at a cell's outputs, in ps, or nothing where no output is timed
+proc output_setup_slack {inst} {
+  set setup ""
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "" && ($setup eq "" || $pin_slack < $setup)} {
+      set setup $pin_slack
+    }
+  }
+  return $setup
+}
+
+set hold_swapped 0
+for {set round 1} {1} {incr round} {
+  set found [hold_sessions $round]
+  if {[llength $found] == 0 || $round > $hold_rounds} {
+    break
+  }
+  set slower_cells [dict create]
+  set guarded 0
+  foreach entry $found {
+    lassign $entry mode endpoint slack cells
+    foreach name $cells {
+      if {[dict exists $slower_cells $name]} {
+        continue
+      }
+      set inst [get_cells -quiet $name]
+      if {$inst eq ""} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+        continue
+      }
+      set target ${stem}R
+      if {[get_lib_cells -quiet */$target] eq ""} {
+        continue
+      }
+      set setup [output_setup_slack $inst]
+      if {$setup eq "" || $setup < $hold_guard} {
+        incr guarded
+        continue
+      }
+      dict set slower_cells $name [list $inst $target $master]
+    }
+  }
+  if {[dict size $slower_cells] == 0} {
+    puts "== eco $level: hold round $round, [llength $found] endpoints under $hold_margin ps, no cell to slow ($guarded held by their setup slack)"
+    break
+  }
+  dict for {name entry} $slower_cells {
+    lassign $entry inst target
+    replace_cell $inst [lindex [get_lib_cells */$target] 0]
+  }
+  # Take back the swaps whose outputs now keep less than half of the guard
+  set reverted 0
+  dict for {name entry} $slower_cells {
+    lassign $entry inst target master
+    set setup [output_setup_slack $inst]
+    if {$setup ne "" && $setup < $hold_guard / 2.0} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      dict unset slower_cells $name
+      incr reverted
+    }
+  }
+  dict for {name entry} $slower_cells {
+    lassign $entry inst target
+    lappend swaps [[sta::sta_to_db_inst $inst] getName] $target
+  }
+  incr hold_swapped [dict size $slower_cells]
+  set violations [limit_violations $reports/eco_hold.rpt]
+  file delete $reports/eco_hold.rpt
+  puts [format "== eco %s: hold round %d, %d endpoints under %s ps, %d cells slowed to RVT (%d held by their setup slack, %d taken back), setup WNS now %.1f ps, %d slew and capacitance violations" \
+    $level $round [llength $found] $hold_margin [dict size $slower_cells] $guarded $reverted [slack_ps max] $violations]
+  if {[dict size $slower_cells] == 0} {
+    break
+  }
+  write_eco_db $swaps
+}
+set left [llength $found]
+puts "== eco $level: $hold_swapped cells slowed for hold, $left endpoints under $hold_margin ps left at the fast corner"
+if {$left > 0} {
+  set channel [open $reports/eco_hold_left.txt w]
+  foreach entry $found {
+    puts $channel $entry
+  }
+  close $channel
+  puts "== eco $level: left for sign-off: see $reports/eco_hold_left.txt"
+}
+report_mode short "after the hold swaps"
