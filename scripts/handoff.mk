@@ -44,7 +44,8 @@ HANDOFF_FILES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/$
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef) $(call handoff_sdc_files,$(level))) \
   $(HANDOFF_LANE_LIBS) $(HANDOFF_TOP_LIBS)
 HANDOFF_CHECKS := $(foreach level,$(LEVELS),$(HANDOFF_CHECK_LOGS)/$(level)/liberty.log $(HANDOFF_CHECK_LOGS)/$(level)/lef.log \
-  $(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_LOGS)/$(level)/$(mode)_$(corner).load.log)))
+  $(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_LOGS)/$(level)/$(mode)_$(corner).load.log))) \
+  $(HANDOFF_CHECK_LOGS)/hcmp_lane/lane_views.log
 
 # Views of each level's Liberty check: file, corner, mode and the clock pins that it must time
 HANDOFF_VIEWS_hcmp_lane = $(foreach corner,$(HANDOFF_CORNERS),{$(HANDOFF_DIR)/hcmp_lane/hcmp_lane_$(corner).lib $(corner) all {$(HANDOFF_CLOCKS_hcmp_lane)}})
@@ -151,9 +152,10 @@ $(HANDOFF_DIR)/hcmp/hcmp.lef:
 	  $(OPENROAD_RUN) scripts/handoff/abstract.tcl)
 
 # Timing views
-# The lane's view holds every mode (constraints/hcmp_lane/view.sdc), the top has one for each mode.
+# The lane's view holds every mode (constraints/hcmp_lane/view.sdc) and the input slew limits of the
+# lane's views for the top; the top has one for each mode.
 $(HANDOFF_DIR)/hcmp_lane/hcmp_lane_%.lib:
-	@$(call handoff_run,$(HANDOFF_LOGS)/hcmp_lane/view_$*.log,env CHECK=handoff-view MODE=all CORNER=$* \
+	@$(call handoff_run,$(HANDOFF_LOGS)/hcmp_lane/view_$*.log,env CHECK=handoff-view MODE=all CORNER=$* VIEW_INPUT_SLEWS=1 \
 	  MODE_SDC=$(LANE_VIEW_SDC) $(call handoff_inputs,hcmp_lane,$*) LIBERTY_WORK=$(HANDOFF_WORK)/liberty VIEW_OUTPUT=$@ \
 	  sta -no_splash -exit -threads $(THREADS) scripts/handoff/view.tcl)
 
@@ -207,6 +209,12 @@ $(HANDOFF_DIR)/hcmp/hcmp_%.sdc: $(HANDOFF_WORK)/hcmp/%.body.sdc $(call handoff_i
 $(HANDOFF_CHECK_LOGS)/%/liberty.log:
 	-@$(call handoff_run,$@,env DESIGN=$* NETLIST=$(HANDOFF_DIR)/$*/$*.v CORNERS='$(HANDOFF_CORNERS)' \
 	  VIEWS='$(HANDOFF_VIEWS_$*)' sta -no_splash -exit scripts/handoff/check_liberty.tcl)
+
+# The lane's views get the read-back of the lane's views for the top as well: arcs of every port
+# group against each clock pin, a slew limit on every data input, clock-to-output falling from SS to FF.
+$(HANDOFF_CHECK_LOGS)/hcmp_lane/lane_views.log:
+	-@$(call handoff_run,$@,env VIEW_CORNERS='$(HANDOFF_CORNERS)' VIEW_PATTERN=$(HANDOFF_DIR)/hcmp_lane/hcmp_lane_%s.lib \
+	  sta -no_splash -exit flow/views/check.tcl)
 
 $(HANDOFF_CHECK_LOGS)/%/lef.log:
 	-@$(call handoff_run,$@,env DESIGN=$* LEF=$(HANDOFF_DIR)/$*/$*.lef TECH_LEF=$(TECH_LEF) NETLIST=$(HANDOFF_DIR)/$*/$*.v \

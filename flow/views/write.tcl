@@ -1,5 +1,54 @@
 # Lane timing view of one corner
 
+# Slew at the lane's inputs
+# Without a slew limit on the view's inputs the top left its control nets to the lanes unbuffered:
+# in flat timing of lane run 9 and top run 16, 103 pins inside the lanes read over 320 ps at SS, up
+# to 1,012.8 ps, and the lanes' first cells (hold buffers among them) got so slow that setup missed
+# by 115.7 ps where the views, characterized at no input slew, showed it met. Each data input of the
+# view therefore gets a max_transition, which the top's design repair and sign-off hold, and its
+# setup constraints are found with that slew at the input. Hold constraints keep the input slew of
+# zero, which gives the earliest arrival inside the lane and so the larger hold requirement.
+# The pixel inputs (pix_*) take VIEW_PIXEL_SLEW_PS (60 ps unless set): the top drives each from a
+# port buffer beside the lane's north edge, at 10 to 16 ps in top run 16, and their budget from the
+# pixel ports is the tightest of the lane's inputs. With 200 ps there, top run 17's placement
+# upsized those buffers for the 42 to 70 ps of setup that the limit costs, its hold sessions then
+# put 115 to 130 ps hold cells behind them, and 372 pixel inputs missed setup by up to 143.5 ps at
+# global route. Every other data input takes VIEW_INPUT_SLEW_PS (200 ps unless set).
+# The hand-off's lane views (scripts/handoff/view.tcl) take the same limits from these procedures:
+# with ::view_procs_only set, this script defines them and returns.
+proc view_input_slews {} {
+  set input_slew [expr {[info exists ::env(VIEW_INPUT_SLEW_PS)] && $::env(VIEW_INPUT_SLEW_PS) ne "" ? \
+    $::env(VIEW_INPUT_SLEW_PS) : 200}]
+  set pixel_slew [expr {[info exists ::env(VIEW_PIXEL_SLEW_PS)] && $::env(VIEW_PIXEL_SLEW_PS) ne "" ? \
+    $::env(VIEW_PIXEL_SLEW_PS) : 60}]
+  set pixel_inputs [get_ports -quiet pix_*]
+  set pixel_inputs [lmap port $pixel_inputs {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
+  if {[llength $pixel_inputs] == 0} {
+    error "no pixel input pix_* found"
+  }
+  set other_inputs [lmap port [all_inputs -no_clocks] {expr {$port in $pixel_inputs ? [continue] : $port}}]
+  set_input_transition -max $input_slew $other_inputs
+  set_input_transition -max $pixel_slew $pixel_inputs
+  return [list $pixel_slew $input_slew [llength $pixel_inputs] [llength $other_inputs]]
+}
+
+# Write the slew limits into a view's text
+# The pixel inputs and their buses first; a clock pin says "clock : true" before its capacitance.
+# Returns the text and the counts of pixel and other entries that took a limit.
+proc view_slew_limits {text pixel_slew input_slew} {
+  set pixel_count [regsub -all {((?:pin|bus)\("pix_[^"]*"\) \{\n(?:\s*bus_type : \w+;\n)?(\s*)direction : input;\n)(\s*capacitance :)} \
+    $text "\\1\\2max_transition : [format %.1f $pixel_slew];\n\\3" text]
+  set count [regsub -all {(\n(\s*)direction : input;\n)(\s*capacitance :)} $text \
+    "\\1\\2max_transition : [format %.1f $input_slew];\n\\3" text]
+  if {$pixel_count == 0 || $count == 0} {
+    error "the view's inputs took no max_transition ($pixel_count pixel, $count other)"
+  }
+  return [list $text $pixel_count $count]
+}
+if {[info exists ::view_procs_only] && $::view_procs_only} {
+  return
+}
+
 set corner $::env(VIEW_CORNER)
 set source $::env(VIEW_SOURCE)
 set output $::env(VIEW_OUTPUT)
@@ -18,33 +67,9 @@ set_thread_count $::env(THREADS)
 read_sdc $::env(VIEW_SDC)
 puts "== lane-views $corner: constraints from $::env(VIEW_SDC)"
 
-# Slew at the lane's inputs
-# Without a slew limit on the view's inputs the top left its control nets to the lanes unbuffered:
-# in flat timing of lane run 9 and top run 16, 103 pins inside the lanes read over 320 ps at SS, up
-# to 1,012.8 ps, and the lanes' first cells (hold buffers among them) got so slow that setup missed
-# by 115.7 ps where the views, characterized at no input slew, showed it met. Each data input of the
-# view therefore gets a max_transition, which the top's design repair and sign-off hold, and its
-# setup constraints are found with that slew at the input. Hold constraints keep the input slew of
-# zero, which gives the earliest arrival inside the lane and so the larger hold requirement.
-# The pixel inputs (pix_*) take VIEW_PIXEL_SLEW_PS (60 ps unless set): the top drives each from a
-# port buffer beside the lane's north edge, at 10 to 16 ps in top run 16, and their budget from the
-# pixel ports is the tightest of the lane's inputs. With 200 ps there, top run 17's placement
-# upsized those buffers for the 42 to 70 ps of setup that the limit costs, its hold sessions then
-# put 115 to 130 ps hold cells behind them, and 372 pixel inputs missed setup by up to 143.5 ps at
-# global route. Every other data input takes VIEW_INPUT_SLEW_PS (200 ps unless set).
-set input_slew [expr {[info exists ::env(VIEW_INPUT_SLEW_PS)] && $::env(VIEW_INPUT_SLEW_PS) ne "" ? \
-  $::env(VIEW_INPUT_SLEW_PS) : 200}]
-set pixel_slew [expr {[info exists ::env(VIEW_PIXEL_SLEW_PS)] && $::env(VIEW_PIXEL_SLEW_PS) ne "" ? \
-  $::env(VIEW_PIXEL_SLEW_PS) : 60}]
-set pixel_inputs [get_ports -quiet pix_*]
-set pixel_inputs [lmap port $pixel_inputs {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
-if {[llength $pixel_inputs] == 0} {
-  error "no pixel input pix_* found"
-}
-set other_inputs [lmap port [all_inputs -no_clocks] {expr {$port in $pixel_inputs ? [continue] : $port}}]
-set_input_transition -max $input_slew $other_inputs
-set_input_transition -max $pixel_slew $pixel_inputs
-puts "== lane-views $corner: setup constraints with $pixel_slew ps at [llength $pixel_inputs] pixel inputs and $input_slew ps at [llength $other_inputs] other data inputs, hold with none"
+# Slew at the lane's inputs (see view_input_slews above)
+lassign [view_input_slews] pixel_slew input_slew pixel_inputs other_inputs
+puts "== lane-views $corner: setup constraints with $pixel_slew ps at $pixel_inputs pixel inputs and $input_slew ps at $other_inputs other data inputs, hold with none"
 
 # Find out whether the clock tree is built
 set largest 0
@@ -111,15 +136,7 @@ if {!$tree_built} {
   puts "== lane-views $corner: $count clock tree paths set to $planned ps"
 }
 regsub {comment\s*: "[^"]*";} $text "comment : \"$note\";" text
-# The slew limits of the data inputs, the pixel inputs and their buses first; a clock pin says
-# "clock : true" before its capacitance.
-set pixel_count [regsub -all {((?:pin|bus)\("pix_[^"]*"\) \{\n(?:\s*bus_type : \w+;\n)?(\s*)direction : input;\n)(\s*capacitance :)} \
-  $text "\\1\\2max_transition : [format %.1f $pixel_slew];\n\\3" text]
-set count [regsub -all {(\n(\s*)direction : input;\n)(\s*capacitance :)} $text \
-  "\\1\\2max_transition : [format %.1f $input_slew];\n\\3" text]
-if {$pixel_count == 0 || $count == 0} {
-  error "the view's inputs took no max_transition ($pixel_count pixel, $count other)"
-}
+lassign [view_slew_limits $text $pixel_slew $input_slew] text pixel_count count
 puts "== lane-views $corner: max_transition of $pixel_slew ps on $pixel_count pixel entries, $input_slew ps on $count other data inputs"
 set channel [open $output w]
 puts -nonewline $channel $text
