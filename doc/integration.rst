@@ -3,16 +3,14 @@ Kurtatsch-HCMP integration notes
 
 Kurtatsch-HCMP is the histogram accumulator and bit-plane compressor of a stacked SPAD direct time-of-flight sensor. You place it on the logic die as one hard block, ``hcmp``, in ASAP7. It takes the events of 64 macro-pixels from the pixel die on its north edge and sends each coded line on a 32-bit readout stream on its south edge, beside its AHB-Lite registers and its clock pins. Inside, eight instances of the hardened lane ``hcmp_lane`` stand in a row and abut, under a strip of top rows along the north edge. The top's own logic lies in a strip along the south edge, and each lane's staging memory stands in a notch in the lane's south-west corner, 0.24 um clear of the notch's west edge. The block is built for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-This guide describes release 1.0 (commit 1cf44ab): lane run 9 and top run 16, both built from nothing by the release run (`runs/release.rst`). The lane is signed off; the top is not, and its open items include slew and setup misses that only flat timing shows (see `Estimates and open items`_). Every figure in this guide names the run that made it.
-
-Since the release, top run 18 (`runs/lane_input_slew.rst`) rebuilt the top on the same lane layout with the same floorplan, pins and supplies: the lane's views now limit the slew at each lane input (60 ps at the pixel inputs, 200 ps elsewhere), the top's sign-off gives SIGNOFF OPEN with only the tool's `macros` row open, and flat timing has no slew violation and meets setup, but misses hold by 3.1 ps at FF in `short` on 27 pixel inputs into the lanes. Its hand-off was built and read back (264 of 264); the tables of this guide have not been rewritten on it and still give top run 16's figures.
+This guide describes lane run 9 and top run 19 (`runs/top_hold.rst`). Lane run 9 is the lane of release 1.0 (commit 1cf44ab, `runs/release.rst`) and is signed off. Top run 19 keeps release 1.0's floorplan, pins and supplies and top run 18's placement (`runs/lane_input_slew.rst`); its sign-off gives SIGNOFF OPEN with only the tool's ``macros`` row open, and flat timing of both levels passes (see `Estimates and open items`_). Since release 1.0 the lane's timing views, and the lane's views in the hand-off, limit the slew at each lane input (60 ps at the pixel inputs, 200 ps elsewhere). Every figure in this guide names the run that made it.
 
 Views
 -----
 
 ``make handoff`` builds the views of both levels from the final layouts, without running the flow again, into ``build/handoff/hcmp/`` and ``build/handoff/hcmp_lane/``. ``build/handoff/manifest.tsv`` lists every file with its level, corner, mode, size and SHA-256 checksum. When you receive a hand-off, ``make handoff-check HANDOFF_DIR=...`` reads every view back and compares each file with the manifest.
 
-.. list-table:: Hand-off views (hand-off of lane run 9 and top run 16)
+.. list-table:: Hand-off views (hand-off of lane run 9 and top run 19)
    :header-rows: 1
 
    * - File
@@ -20,28 +18,28 @@ Views
      - Size
    * - ``hcmp.gds``, ``hcmp_lane.gds``
      - layout, the top's with its lanes in it
-     - 98.2 MB, 48.3 MB
+     - 98.9 MB, 48.3 MB
    * - ``hcmp.lef``, ``hcmp_lane.lef``
      - abstract with pins, supply pins and obstructions
      - 141 kB, 37 kB
    * - ``hcmp_MODE_CORNER.lib``
      - timing view of the top, one for each mode and corner (9)
-     - 0.56 to 0.57 MB each
+     - 0.56 to 0.58 MB each
    * - ``hcmp_lane_CORNER.lib``
-     - timing view of the lane, all three modes in one view (3)
-     - 0.51 MB each
+     - timing view of the lane, all three modes in one view (3), with a slew limit on every data input
+     - 0.52 MB each
    * - ``hcmp.v``, ``hcmp_lane.v``
      - gate-level netlist, the top's with eight instances of ``hcmp_lane``
-     - 2.7 MB, 3.3 MB
+     - 2.8 MB, 3.3 MB
    * - ``hcmp.pg.v``, ``hcmp_lane.pg.v``
      - the same netlist with ``VDD`` and ``VSS`` connected to every cell, lane and memory
-     - 3.4 MB, 4.1 MB
+     - 3.5 MB, 4.1 MB
    * - ``LEVEL_CORNER.spef``
      - extracted parasitics (3 for each level)
-     - 46.8 MB top, 51.8 MB lane
+     - 47.9 MB top, 51.8 MB lane
    * - ``LEVEL_MODE_CORNER.sdc``
      - constraints of each mode at each corner, with the clock insertion of that mode (9 for each level)
-     - 0.37 MB top, 0.09 to 0.10 MB lane
+     - 0.36 to 0.39 MB top, 0.09 to 0.10 MB lane
 
 .. list-table:: Corners
    :header-rows: 1
@@ -59,7 +57,7 @@ Views
      - 0.77 V
      - 0 C
 
-The timing views are written by OpenSTA's ``write_timing_model`` in one session for each view, so that the fast view never takes the slow corner's delays. The top's view times through its lanes, from their netlist and parasitics. The views hold no port drive and no global derate, so you apply the chip's own variation to them. The memories inside keep the 10% derate of their typical-only models. Each of the top's views holds the case analysis of its mode, so you must time each mode with its own view. The lane's view has arcs against all three of its clock pins, and the top selects among them.
+The timing views are written by OpenSTA's ``write_timing_model`` in one session for each view, so that the fast view never takes the slow corner's delays. The top's view times through its lanes, from their netlist and parasitics. The views hold no port drive and no global derate, so you apply the chip's own variation to them. The memories inside keep the 10% derate of their typical-only models. Each of the top's views holds the case analysis of its mode, so you must time each mode with its own view. The lane's view has arcs against all three of its clock pins, and the top selects among them. Every data input of the lane's view carries a ``max_transition`` (60 ps on the pixel inputs, 200 ps on the others), and its setup constraints are found with that slew at the input, as in the views that the top was built and signed off with; hold constraints are found at no input slew.
 
 Each constraint file is the mode's committed constraints as sign-off read them on the final layout, written back by the timer, so it needs no script of the project. Port delays count from the register nearest the mean clock arrival at that corner (``-reference_pin``), which is why every corner has a file of its own. Times are in ps and capacitances in fF.
 
@@ -68,7 +66,7 @@ Pins
 
 Every signal pin is a shape on M5 at the die's north or south edge. Each pixel pin stands straight above the lane pin that it feeds, so the pins of pixel *k* lie above lane *k* / 8.
 
-.. list-table:: Outline (top run 16)
+.. list-table:: Outline (top run 19, the same as top runs 16 and 18)
    :header-rows: 1
 
    * - Quantity
@@ -82,7 +80,7 @@ Every signal pin is a shape on M5 at the die's north or south edge. Each pixel p
    * - signal pin shape
      - 0.024 x 0.24 um on M5
 
-.. list-table:: Pin positions, x from the die's west edge (top run 16, the same as top runs 14 and 15)
+.. list-table:: Pin positions, x from the die's west edge (top run 19, the same as top runs 14 to 18)
    :header-rows: 1
 
    * - Pins
@@ -123,7 +121,7 @@ Supplies
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, with no power switch. Its supply pins are vertical M7 straps over the whole die's height, and you connect them from M8. Under them the top's grid joins each lane's M6 straps and each staging memory's M4 pins.
 
-.. list-table:: Supply pins and power (lane run 9, top run 16)
+.. list-table:: Supply pins and power (lane run 9, top run 19)
    :header-rows: 1
 
    * - Quantity
@@ -160,7 +158,7 @@ The specification allows 3% static drop on each rail. The block uses all of it: 
      - 1%
      - 0.785% (5.49 mV)
      - 0.746% (5.22 mV)
-     - top run 16
+     - top run 19
 
 Clocks
 ------
@@ -191,7 +189,7 @@ Nine glitch-free multiplexers, one in each lane and one in the top, pass ``clk_t
 
 The table gives the insertion from each clock pin to the clock pins of the registers and memories behind it, rising edge, on the final layout with extracted parasitics. It is measured with the drive that sign-off assumes at the pin (``BUFx4_ASAP7_75t_R``) and without derates. Each constraint file repeats the rows of its mode. Port delays count from the mean clock arrival at the block's registers, so you balance the chip's registers that exchange data with the block to the mean insertion of the pin that clocks them. The timing views' clock tree paths count from an ideal edge at the pin, without that drive, so they differ a little from the table.
 
-.. list-table:: Clock insertion in ps, min / mean / max (hand-off of lane run 9 and top run 16)
+.. list-table:: Clock insertion in ps, min / mean / max (hand-off of lane run 9 and top run 19)
    :header-rows: 1
 
    * - Pin
@@ -203,57 +201,57 @@ The table gives the insertion from each clock pin to the clock pins of the regis
    * - ``clk_tdc_a``, behind the multiplexers
      - ``short``
      - 35,543
-     - 429.4 / 456.1 / 488.1
-     - 328.8 / 359.1 / 385.0
-     - 275.5 / 307.1 / 329.3
+     - 425.8 / 452.7 / 490.8
+     - 333.6 / 355.9 / 383.8
+     - 282.8 / 303.9 / 326.7
    * - ``clk_tdc_b``, behind the multiplexers
      - ``long``
      - 35,543
-     - 420.2 / 447.6 / 482.6
-     - 325.1 / 350.2 / 377.5
-     - 271.9 / 297.7 / 321.1
+     - 429.3 / 452.7 / 484.1
+     - 332.2 / 356.3 / 379.7
+     - 280.1 / 304.3 / 324.1
    * - ``clk_tdc_a``, the multiplexers' own flops
      - ``short``
      - 47
-     - 60.1 / 541.7 / 632.0
-     - 46.0 / 428.5 / 501.2
-     - 39.2 / 366.7 / 429.6
+     - 58.9 / 537.5 / 625.2
+     - 44.9 / 424.6 / 494.9
+     - 38.1 / 362.9 / 423.5
    * - ``clk_tdc_a``, the multiplexers' own flops
      - ``long``
      - 7
-     - 60.1 / 60.3 / 60.6
-     - 46.0 / 46.2 / 46.4
-     - 39.2 / 39.4 / 39.7
+     - 58.9 / 59.7 / 60.1
+     - 44.9 / 45.7 / 46.0
+     - 38.1 / 38.9 / 39.3
    * - ``clk_tdc_b``, the multiplexers' own flops
      - ``long``
      - 45
-     - 58.6 / 207.8 / 235.1
-     - 44.3 / 165.4 / 188.6
-     - 37.2 / 143.2 / 164.1
+     - 58.0 / 212.2 / 235.9
+     - 44.2 / 170.7 / 190.3
+     - 37.6 / 148.9 / 166.4
    * - ``clk_tdc_b``, the multiplexers' own flops
      - ``short``
      - 5
-     - 58.6 / 58.9 / 59.1
-     - 44.3 / 44.6 / 44.8
-     - 37.2 / 37.5 / 37.7
+     - 58.0 / 58.2 / 58.3
+     - 44.2 / 44.4 / 44.6
+     - 37.6 / 37.8 / 38.0
    * - ``clk_rd``
      - ``short``, ``long``
      - 59
-     - 469.3 / 471.7 / 473.2
-     - 352.3 / 354.8 / 356.1
-     - 287.2 / 289.9 / 291.0
+     - 515.7 / 517.0 / 519.2
+     - 391.6 / 392.8 / 394.3
+     - 322.6 / 323.9 / 325.2
    * - ``hclk``
      - ``short``, ``long``
      - 225
-     - 444.1 / 457.8 / 467.5
-     - 332.9 / 344.2 / 352.6
-     - 270.9 / 280.7 / 288.4
+     - 443.9 / 456.4 / 466.3
+     - 332.6 / 342.8 / 351.4
+     - 270.1 / 279.2 / 287.1
    * - ``scan_clk``
      - ``shift``
      - 35,827
-     - 384.8 / 411.3 / 466.6
-     - 297.9 / 325.1 / 358.2
-     - 252.0 / 279.0 / 299.8
+     - 386.5 / 410.4 / 463.3
+     - 304.2 / 323.9 / 356.4
+     - 260.0 / 277.6 / 306.0
    * - lane's ``clk_tdc_a``, from the lane's pin
      - ``short``
      - 4,002
@@ -273,9 +271,9 @@ The table gives the insertion from each clock pin to the clock pins of the regis
      - 196.0 / 212.2 / 230.5
      - 163.4 / 177.9 / 192.4
 
-The specification limits the insertion to 600 ps and the skew to 100 ps over the flops and memories behind the nine multiplexers, across lanes and top. The multiplexers' own flops lie outside that domain and are timed as the select crossing. With the 5% derate of sign-off, ``make LEVEL=hcmp clock-check`` on top run 16 finds the whole block within both limits in every mode and corner. Without derates, the spread behind the multiplexers in the table above is 58.7 ps at SS, and a lane alone stays within 45 ps.
+The specification limits the insertion to 600 ps and the skew to 100 ps over the flops and memories behind the nine multiplexers, across lanes and top. The multiplexers' own flops lie outside that domain and are timed as the select crossing. With the 5% derate of sign-off, ``make LEVEL=hcmp clock-check`` on top run 19 finds the whole block within both limits in every mode and corner. Without derates, the spread behind the multiplexers in the table above is 65.0 ps at SS in ``short``, and a lane alone stays within 45 ps.
 
-.. list-table:: Insertion and skew in ps behind the multiplexers, with the 5% derate (top run 16, lane run 9)
+.. list-table:: Insertion and skew in ps behind the multiplexers, with the 5% derate (top run 19, lane run 9)
    :header-rows: 1
 
    * - Scope
@@ -286,23 +284,23 @@ The specification limits the insertion to 600 ps and the skew to 100 ps over the
    * - whole block
      - ``short``
      - SS
-     - 512.5
-     - 61.6
+     - 515.4
+     - 68.3
    * - whole block
      - ``long``
      - SS
-     - 506.8
-     - 65.5
+     - 508.3
+     - 57.6
    * - whole block
      - ``short``
      - TT
-     - 404.2
-     - 59.0
+     - 402.9
+     - 52.7
    * - whole block
      - ``short``
      - FF
-     - 345.8
-     - 56.5
+     - 343.1
+     - 46.2
    * - lane alone
      - ``short``
      - SS
@@ -314,7 +312,7 @@ Clock switch
 
 Software selects the range in ``CTRL.RANGE``, and the block's sequencer switches only between lines. It sends the new select to all nine multiplexers and starts the next line only when all nine report the new source. Each multiplexer stops the old clock during its low phase and starts the new one, so no output pulse is shorter than 500 ps, and it settles on the new source within eight cycles of the slower clock (12.8 ns). Both TDC clocks must run while a switch is in progress, because each source's enable passes through two flops on the other source. The multiplexers come out of reset on ``clk_tdc_a``.
 
-.. list-table:: Clock-switch simulation without delays, on the final netlists of lane run 9 and top run 16
+.. list-table:: Clock-switch simulation without delays, on the final netlists of lane run 9 and top run 19
    :header-rows: 1
 
    * - Item
@@ -328,7 +326,7 @@ Software selects the range in ``CTRL.RANGE``, and the block's sequencer switches
    * - line starts with all nine multiplexers on one source
      - 24 of 24
 
-With the delays of the same layouts (timed clock-switch simulation of lane run 9 and top run 16, at SS and FF, 18 of 18 items), the low phase of ``clk_tdc_a`` at each lane multiplexer's output is 482 to 485 ps at SS in steady state, because its falling edges reach the lanes 15 to 18 ps after its rising ones. No phase made by a switch was shorter than that, and every multiplexer settled within 9.388 ns at SS and 9.324 ns at FF.
+With the delays of the same layouts (timed clock-switch simulation of lane run 9 and top run 19, at SS and FF, 18 of 18 items), the low phase of ``clk_tdc_a`` at each lane multiplexer's output is 484 to 487 ps at SS in steady state, because its falling edges reach the lanes 14 to 16 ps after its rising ones. No phase made by a switch was shorter than that, and every multiplexer settled within 9.388 ns at SS and 9.320 ns at FF.
 
 Resets
 ------
@@ -356,7 +354,7 @@ Scan
 
 The block has 36 muxed-D chains, each inside one clock tree. You shift them with ``scan_mode`` and ``scan_en`` high, ``clk_tdc_a`` and ``clk_tdc_b`` held low, and ``scan_clk`` at up to 100 MHz. ``scan_mode`` high with ``scan_en`` low runs every flop on ``scan_clk`` for capture. The reset synchronizers and the multiplexers' select flops are left out of the chains.
 
-.. list-table:: Chains (lane run 9, top run 16)
+.. list-table:: Chains (lane run 9, top run 19)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bits
@@ -380,7 +378,7 @@ The block has 36 muxed-D chains, each inside one clock tree. You shift them with
      - ``clk_rd`` tree
      - 55
 
-A load of the longest chain therefore takes 1,757 cycles of ``scan_clk``. The shift simulation passed 8 of 8 items at each level on the final netlists of lane run 9 and top run 16, and the flat simulation of the whole block, with the lanes' chains and the top's together, 72 of 72.
+A load of the longest chain therefore takes 1,757 cycles of ``scan_clk``. The shift simulation passed 8 of 8 items at each level on the final netlists of lane run 9 and top run 19, and the flat simulation of the whole block, with the lanes' chains and the top's together, 72 of 72.
 
 Port budgets
 ------------
@@ -449,7 +447,7 @@ The lane's own abstract blocks M1 to M5 over its notched outline, which it also 
 How the views were checked
 --------------------------
 
-``make handoff`` read every view back in the hand-off of lane run 9 and top run 16 (the release run, from the sign-off folders of the lane's ``make signoff`` run and of the top's full run with ``--record``), and all 264 items passed in 2,239 s. Every Liberty view holds the netlist's ports and setup and clock-to-output arcs against each clock pin of its mode, and its mean clock-to-output falls from SS to TT to FF. Every abstract has the die's size, a pin for every port and both supply pins. The netlist, parasitics and constraints of each level, mode and corner load in one timer without a warning. With the lane by its view at the top, that timer gives the same worst setup and hold slack as sign-off in all 18 cases, for example +2.6 ps setup in the lane and +29.4 ps setup in the top at SS in ``short``.
+``make handoff HANDOFF_JOBS=3 THREADS=1`` read every view back in the hand-off of lane run 9 and top run 19 (from the sign-off folders of lane run 9's ``make signoff`` run and of top run 19's run with ``--record``), and all 280 items passed in 1,594 s. Every Liberty view holds the netlist's ports and setup and clock-to-output arcs against each clock pin of its mode, and its mean clock-to-output falls from SS to TT to FF. The lane's views also pass the read-back of the lane's views for the top: arcs of every port group against each clock pin, and a ``max_transition`` on each of the 121 data inputs. Every abstract has the die's size, a pin for every port and both supply pins. The netlist, parasitics and constraints of each level, mode and corner load in one timer without a warning. With the lane by its view at the top, that timer gives the same worst setup and hold slack as sign-off in all 18 cases, for example +2.6 ps setup in the lane and +8.9 ps setup in the top at SS in ``short``, and +9.2 ps hold in the top at FF in ``long``. In the hand-off of top run 18, whose lane views had no slew limit, the top's setup at FF in ``short`` read +201.1 ps against sign-off's +183.0 ps.
 
 Estimates and open items
 ------------------------
@@ -463,27 +461,27 @@ The following rest on estimates:
 
 The lane is signed off: ``make signoff`` of the release gave SIGNOFF PASS with 29 checks on lane run 9, and so did ``signoff run --release``.
 
-The top is not signed off. Sign-off of top run 16 (the full run with ``--record`` that stands for the release run's killed top step) and the project's own checks on the same layout leave these open:
+The top is not signed off. Sign-off of top run 19 (``signoff run --record``) gives SIGNOFF OPEN with 28 checks passed and one open, the macro overlap below; every timing item in every mode and corner, the slew and capacitance limits, static drop, DRC and LVS passed. The project's own checks on the same layout pass too, flat timing of both levels among them. The margins that they leave are thin in places:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (top run 16)
+     - Figure (top run 19)
      - Limit
-   * - slew at the lanes' first cells, timed flat
-     - 103 pins over at SS in ``short``, up to 1,012.8 ps (``u_lane0/input1/A``), on the top's control nets that one driver takes across up to five lanes
-     - 320 ps
-   * - top and lanes timed flat
-     - setup -115.7 ps at SS in ``short`` on 8 endpoints (``u_seq.drain_reg`` and ``u_seq.seed[12]_reg`` into lanes 0 and 1); every other mode and corner met
+   * - setup at SS in ``short``, sign-off
+     - +8.9 ps, a pixel input into lane 4 (``pix_bin[259]``); flat timing reads +2.6 ps inside each lane, its own tightest path
      - 0 ps
-   * - slew in the top, sign-off
-     - 2 pins over at SS in every mode: 330.7 ps and 320.6 ps
-     - 320 ps
+   * - hold at FF, sign-off
+     - +9.2 ps in ``long``, a pixel input into lane 6 (``pix_bin[417]``)
+     - 0 ps
+   * - hold at FF, top and lanes timed flat
+     - +5.2 ps in ``long`` on the same path, +8.1 ps in ``short``
+     - 0 ps
    * - macro overlap in the sign-off tool
      - 8 overlaps, one at each lane's notch
      - no overlap
 
-The top's repair and its sign-off see each lane through its Liberty view, whose inputs carry no slew limit, so the long control nets from the sequencer to the lanes were never buffered for the lanes' first cells. Only a flat reading of both netlists shows them, and it shows the setup miss that follows from them. These paths lie inside the block, between two of its registers, so the hand-off views, which time the block at its ports, neither show them nor change them. The same held for top run 15 (103 pins, up to 1,004.4 ps), whose flat setup still passed.
+The pixel inputs' budget counts from the mean clock arrival of the block's registers, and the lanes in the middle of the row get their clock latest from the top's trunk. Each pixel input therefore has a small window between hold at FF and setup at SS at the lane pin, and the top's one buffer on it spends that window on hold (see the port budgets above: every minimum delay is 0 ps, so the chip's own pixel wires must keep that hold).
 
 The macro overlap is a fault of the tool. It compares bounding boxes, so it counts each staging memory in its lane's notch as an overlap. The project's own check compares the lanes' notched outlines instead and finds no overlap on the final layout. Because of it, the sign-off tool can give the top no better verdict than SIGNOFF OPEN.

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Up to placement, slack is at the slow corner with ideal clocks and parasitics estimated from placement, in the ``short`` and ``long`` modes. Routed rows give the sign-off's figures over all corners.
 
-The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` and ``hcmp_route_small.png`` come from top run 18, ``hcmp_lane_place.png`` from the release run (its placement, whose routed result equals lane run 9's), and ``hcmp_lane_route.png`` from lane run 9, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
+The layout pictures are generated files. ``hcmp_route.png`` and ``hcmp_route_small.png`` come from top run 19, ``hcmp_place.png`` from top run 18 (whose placement top run 19 keeps), ``hcmp_lane_place.png`` from the release run (its placement, whose routed result equals lane run 9's), and ``hcmp_lane_route.png`` from lane run 9, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +280,16 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
      - 0
      - 0 outside the stock classes, 0 router markers, LVS passed
      - 556.42 x 187.38 um (2.97 : 1), 22,499 cells, 52.7% of the top's own area, SLVT 11.6%
+   * - top run 19 (``top_hold.rst``)
+     - 0b9ad4d (built), 62f9002 (judged)
+     - top
+     - sign-off, after the setup and hold ECO
+     - +8.9 / +174.0 (sign-off, SS; worst a pixel input into lane 4); flat met
+     - 0
+     - met, worst +9.2 at FF (sign-off); flat +5.2 at FF in ``long``, +8.1 in ``short``
+     - 0
+     - 0 outside the stock classes, 0 router markers, LVS passed
+     - 556.42 x 187.38 um (2.97 : 1), 22,642 cells, 52.8% of the top's own area, SLVT 11.5%
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -449,3 +459,27 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
    * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 6 cores beside a sign-off run
      - c8cfe93
      - 11 passed, 0 failed in 1,390 s
+   * - ECO trial on top run 18's routed database, in a scratch folder (``top_hold.rst``)
+     - 0b9ad4d (its ECO stage)
+     - hold at FF from +1.1 to +5.1 ps by 116 RVT swaps (one step a round: +2.5, then +5.1 ps); setup +30.4 to +25.0 ps; the pixel paths' one hold buffer could give no more
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 6 cores beside two flow runs
+     - 62f9002
+     - 11 passed, 0 failed in 1,601 s
+   * - ``signoff run signoff/hcmp.toml --record -j 6`` on top run 19
+     - 62f9002
+     - SIGNOFF OPEN: 28 passed; open ``macros`` (tool row) only; setup +8.9 ps, hold +9.2 ps; 14 figures written to ``runs/signoff.csv``
+   * - ``make flat-timing``, ``make LEVEL=hcmp clock-check``, ``final-targets`` on top run 19
+     - 62f9002
+     - 126 passed, 0 failed (hold at FF +8.1 ps in ``short``, +5.2 ps in ``long``); 18 passed (515.4 ps and 68.3 ps at SS); 35 of 35
+   * - ``make LEVEL=hcmp scan-sim``, ``make LEVEL=flat scan-sim``, ``make xcheck``, ``make switch-sim`` on the final netlists of lane run 9 and top run 19
+     - 62f9002
+     - 8 of 8; 72 of 72 in 2,896 s; 16 of 16; 6 of 6 (shortest phase 0.500 ns, settled within 9.246 ns)
+   * - ``make switch-sim-timed`` on lane run 9 and top run 19
+     - 62f9002
+     - SS and FF, 18 passed, 0 failed in 4,081 s; shortest phase 0.484 ns (SS, allowed 0.482 ns), longest settling 9.388 ns
+   * - hand-off views' lane read-back (``flow/views/check.tcl``) on the hand-off of top run 18 and on views with the input limits
+     - 62f9002
+     - top run 18's hand-off: 13 passed, 3 failed (0 of 121 data inputs with a ``max_transition``, each corner); new views: 16 passed, 0 failed
+   * - ``make handoff HANDOFF_JOBS=3 THREADS=1`` on lane run 9 and top run 19
+     - 62f9002
+     - 280 passed, 0 failed in 1,594 s; load slacks equal sign-off's in all 18 cases

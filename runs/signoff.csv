@@ -1,18 +1,18 @@
 name,figure,value
 hcmp,bench_events_per_pixel_cycle,0.999
-hcmp,cell_area_um2,3231.21
+hcmp,cell_area_um2,3243.99
 hcmp,core_area_um2,103016
 hcmp,die_area_um2,104261
 hcmp,excepted_endpoints,1064
 hcmp,exceptions,25
-hcmp,hold_slack_ns,0.001125
+hcmp,hold_slack_ns,0.009168
 hcmp,max_delays_ns,1
 hcmp,period_ns,1
-hcmp,power_mw,549.191
-hcmp,setup_slack_ns,0.03039
+hcmp,power_mw,549.185
+hcmp,setup_slack_ns,0.008899
 hcmp,synth_cells,16103
 hcmp,timed_endpoints,28224
-hcmp,wire_length_um,270093
+hcmp,wire_length_um,268163
 hcmp_lane,bench_events_per_pixel_cycle,0.999
 hcmp_lane,cell_area_um2,3832.75
 hcmp_lane,core_area_um2,11534.5
