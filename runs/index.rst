@@ -483,3 +483,9 @@ The layout pictures are generated files. ``hcmp_route.png`` and ``hcmp_route_sma
    * - ``make handoff HANDOFF_JOBS=3 THREADS=1`` on lane run 9 and top run 19
      - 62f9002
      - 280 passed, 0 failed in 1,594 s; load slacks equal sign-off's in all 18 cases
+   * - ``SIGNOFF_CLEAN=1 make signoff THREADS=8 CORES=8-14`` on a clean clone (``top_hold.rst``)
+     - 0b9ad4d
+     - 13 of 14 steps passed in 269 min; both levels byte for byte lane run 9 and top run 19 (the GDS but its time stamps); lane SIGNOFF PASS; every project check passed; ``signoff-hcmp`` killed by the out-of-memory killer after 543 s beside a CI run, no verdict
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 6 cores beside the clean run
+     - ff947bd
+     - 11 passed, 0 failed in 1,090 s

@@ -64,4 +64,8 @@ On commit 62f9002 (whose change after 0b9ad4d touches only the hand-off's lane v
 Clean run
 ---------
 
-``SIGNOFF_CLEAN=1 make signoff THREADS=8 CORES=8-14`` on a fresh clone of commit 0b9ad4d, beside the runs above, removed both build folders and rebuilt the lane in 4,231 s and the top in 7,355 s. The lane came out byte for byte as lane run 9 (final database, three views), with the new ECO stage's hold sessions finding nothing under 8 ps; the top came out byte for byte as top run 19 (tree, global route, routed, ECO and final databases, DEF and netlist; the GDS has the same size and differs in 1,188 bytes, the time stamps of its library and structure records). Steps passed: ``build-hcmp_lane``, ``build-hcmp``, ``final-targets-hcmp_lane``, ``final-targets-hcmp``, ``signoff-hcmp_lane`` (SIGNOFF PASS, 929 s), ``scan-sim-hcmp_lane``, ``clock-check-hcmp_lane``. The top's sign-off run and the checks after it were still running when these records were committed.
+``SIGNOFF_CLEAN=1 make signoff THREADS=8 CORES=8-14`` on a fresh clone of commit 0b9ad4d, beside the runs above, removed both build folders, rebuilt both levels and ran to its end: ``== signoff: 13 of 14 steps passed in 269 min, failed: signoff-hcmp``.
+
+* Builds: the lane in 4,231 s, byte for byte lane run 9 (final database, three views), with the new ECO stage's hold sessions finding nothing under 8 ps; the top in 7,355 s, byte for byte top run 19 (tree, global route, routed, ECO and final databases, DEF and netlist; the GDS has the same size and differs in 1,188 bytes, the time stamps of its library and structure records).
+* Passed: ``final-targets`` at both levels, ``signoff-hcmp_lane`` (SIGNOFF PASS, 29 checks, 929 s), ``scan-sim-hcmp_lane``, ``clock-check-hcmp_lane``, ``scan-sim-hcmp``, ``xcheck`` (643 s), ``switch-sim`` (1,151 s), ``scan-sim-flat`` (2,390 s), ``clock-check-hcmp`` (501 s), ``flat-timing`` (126 passed, 0 failed, 530 s).
+* Failed: ``signoff-hcmp``. The out-of-memory killer stopped the sign-off tool (``Killed``, 11.9 GB resident in that process) after 543 s, while a CI run of commit ff947bd ran beside it. By then 17 checks had reported, as in top run 19's own sign-off (``slack`` 72 of 72, ``electrical`` 19 of 19, ``macros`` open on the tool's overlap item); ``drc``, ``lvs``, ``ir``, ``rtl``, ``clocks`` and the other late checks had not. With a verdict the step would still count as failed, since the summary asks for SIGNOFF PASS and the top gives SIGNOFF OPEN at best.

@@ -51,7 +51,7 @@ Closed: the lane's sign-off; at the top, every check of its sign-off but the too
 Open:
 
 * `hcmp:macros` is a fault of the tool (`tool:` row, tried again with signoff 1.6d on top run 19): it compares bounding boxes, so each staging memory in its lane's notch counts as an overlap. `flow/place/check_overlap.tcl` on the notched outlines stands in; on top run 19's final database it finds 0 overlaps. The top can therefore give SIGNOFF OPEN at best.
-* `make signoff` from a clean checkout: `SIGNOFF_CLEAN=1 make signoff THREADS=8 CORES=8-14` of commit 0b9ad4d ran in a clone of its own beside the runs above. It rebuilt the lane in 4,231 s, byte for byte lane run 9 (final database and its three views), and the top in 7,355 s, byte for byte top run 19 (tree, global route, routed, ECO and final databases, DEF, netlist; the GDS has the same size and differs in 1,188 bytes, the time stamps of its records). Its steps `final-targets` at both levels, `signoff-hcmp_lane` (SIGNOFF PASS), and the lane's `scan-sim` and `clock-check` passed; its top sign-off run and the checks after it were still running when this commit was made (see `runs/top_hold.rst`). A clean `make signoff` that ran to its end has not been recorded.
+* `make signoff` from a clean checkout: `SIGNOFF_CLEAN=1 make signoff THREADS=8 CORES=8-14` of commit 0b9ad4d ran to its end in a clone of its own: `13 of 14 steps passed in 269 min, failed: signoff-hcmp`. It rebuilt the lane in 4,231 s, byte for byte lane run 9 (final database and its three views), and the top in 7,355 s, byte for byte top run 19 (tree, global route, routed, ECO and final databases, DEF, netlist; the GDS has the same size and differs in 1,188 bytes, the time stamps of its records). The lane's sign-off gave SIGNOFF PASS (29 checks), and every project check passed: final-targets at both levels, scan-sim of the lane, the top and flat (72 of 72), clock-check at both levels, xcheck, switch-sim and flat timing (126 of 126). The top's sign-off step did not give a verdict: the out-of-memory killer stopped it after 543 s, while a CI run of commit ff947bd ran beside it on the same 47 GB; by then 17 of its checks had reported, `slack` and `electrical` passed and `macros` open as in top run 19's own sign-off, and `drc`, `lvs`, `ir` and the rest had not. Even with a verdict this step counts as failed, since the top can give SIGNOFF OPEN at best. A clean `make signoff` with a top sign-off verdict has not been recorded; it needs the machine to itself.
 * Thin margins: the lane's setup slack is +2.6 ps at SS, on its P3 loop (lane run 9, also the flat worst); the top's setup is +8.9 ps at SS in `short` on a pixel input into lane 4, since the pixel inputs spend their window between hold at FF and setup at SS on hold (top run 18 had +47.5 ps there and +1.1 ps of hold); hold at FF is +9.2 ps in sign-off and +5.2 ps flat in `long` (top run 19).
 * The ECO's hold sessions swap flavours only, so a path with no slower flavour left, or with less setup slack than the guard (40 ps), keeps what the earlier stages gave it; on top run 19 none was left under the 8 ps margin.
 * The timed clock-switch simulation reads every lane multiplexer's low phase at about 484 to 487 ps at SS in steady state (top run 19; 483 to 485 ps in top run 18), since the falling edges of `clk_tdc_a` reach the lanes 15 to 18 ps after the rising ones. Its assertion allows 500 ps less each output's measured rise and fall difference, so a literal 500 ps rule would fail in every cycle; a broken interlock gives pulses of 118 ps. The negative runs were made on lane run 8 and top run 13 only.
@@ -99,7 +99,7 @@ Other targets
 | `make synth`, `scan`, `floorplan`, `pdn`, `place` with `LEVEL=hcmp_lane` or `LEVEL=hcmp` | one stage, redone only when its inputs' content changed |
 | `make cts`, `route`, `eco`, `finish` with `LEVEL=...`, `make LEVEL=hcmp_lane views` | clock tree, routing, the ECO on the routed database (SLVT drivers for nets over their slew or capacitance limits), fill and GDS, and the routed lane's LEF and Liberty per corner for the top |
 | `make clock-check`, `make flat-timing`, `make final-targets` | the project's own checks on the final layouts |
-| `make signoff`, `SIGNOFF_CLEAN=1 make signoff` | both levels built to GDS (from nothing with `SIGNOFF_CLEAN=1`), then the sign-off runs, the simulations of the final netlists and the project's checks, which wait for the sign-off runs whose files they read; a summary line counts the steps. It needs the machine to itself: in the release run its top sign-off run, with another sign-off run of the top and three simulations beside it, was killed by the out-of-memory killer on 47 GB |
+| `make signoff`, `SIGNOFF_CLEAN=1 make signoff` | both levels built to GDS (from nothing with `SIGNOFF_CLEAN=1`), then the sign-off runs, the simulations of the final netlists and the project's checks, which wait for the sign-off runs whose files they read; a summary line counts the steps. It needs the machine to itself: in the release run its top sign-off run, with another sign-off run of the top and three simulations beside it, was killed by the out-of-memory killer on 47 GB, and in the clean run of commit 0b9ad4d so was its top sign-off run, with a CI run beside it. The summary counts `signoff-hcmp` as failed unless the top gives SIGNOFF PASS, which the tool's `macros` row rules out |
 | `make cases`, `make model-check` | the test cases from the reference model, and the model's self-checks |
 | `make model` | the Murphi model of the pixel pipeline (several minutes) |
 | `make switch-sim`, `make scan-sim`, `make xcheck` | clock-switch, scan shift and four-state simulations |
