@@ -489,3 +489,15 @@ The layout pictures are generated files. ``hcmp_route.png`` and ``hcmp_route_sma
    * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 6 cores beside the clean run
      - ff947bd
      - 11 passed, 0 failed in 1,090 s
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 8 cores, otherwise idle machine
+     - 526ea3d
+     - 11 passed, 0 failed in 882 s
+   * - ``SIGNOFF_CLEAN=1 make signoff THREADS=8 SIGNOFF_JOBS=6 CORES=4-14`` on a clean clone, first start (``clean_signoff.rst``)
+     - 526ea3d
+     - stopped after 57 min at the top's detailed routing: the lane was not lane run 9 (8,165 cells mirrored after legalization against 8,164; flow ECO setup +14.5 ps, hold +10.3 ps)
+   * - the lane's placement stage again from lane run 9's floorplan, in scratch folders (``clean_signoff.rst``)
+     - 526ea3d
+     - ``THREADS=8``: lane run 9's placement in 13 of 16 runs, the same other placement in 3; ``THREADS=1``: lane run 9's placement in 14 of 14
+   * - ``SIGNOFF_CLEAN=1 make signoff THREADS=8 SIGNOFF_JOBS=6 CORES=8-14`` on a clean clone, alone on the machine (``clean_signoff.rst``)
+     - 526ea3d
+     - 13 of 14 steps passed in 228 min (lane 2,363 s, top 4,834 s), both levels byte for byte lane run 9 and top run 19 (the GDS but its time stamps); lane SIGNOFF PASS (29 passed); top SIGNOFF OPEN (29 passed, open ``macros`` only), counted as the failed step; every project check passed (flat timing 126 of 126, flat scan 72 of 72)

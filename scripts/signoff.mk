@@ -126,7 +126,9 @@ final-targets:
 # skipped step as failed. SIGNOFF_CLEAN=1 removes both levels' build folders first.
 SIGNOFF_LOG_DIR ?= build/signoff-run
 SIGNOFF_CLEAN ?= 0
-SIGNOFF_JOBS ?= $(THREADS)
+# Six jobs: the top's sign-off run peaked at 33.7 GB of the machine's 47 GB at six, in the clean run of
+# commit 526ea3d, and at eight it was killed twice by the out-of-memory killer with other runs beside it.
+SIGNOFF_JOBS ?= 6
 LANE_VIEW_TARGETS ?= lane-final-views
 SIGNOFF_NETLISTS = TOP_NETLIST=$(call final_netlist,hcmp) LANE_NETLIST=$(call final_netlist,hcmp_lane)
 SIGNOFF_SCAN_NETLISTS = TOP_SCAN_NETLIST=$(call final_netlist,hcmp) LANE_SCAN_NETLIST=$(call final_netlist,hcmp_lane)

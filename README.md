@@ -8,7 +8,7 @@ Kurtatsch-HCMP is the histogram accumulator and bit-plane compressor of a stacke
 Current layouts: lane run 9 and top run 19
 ------------------------------------------
 
-Every figure in the table below comes from lane run 9 and top run 19 (`runs/top_hold.rst`) unless it names another run. Top run 19 is the flow of commit 0b9ad4d, which repairs hold on the pixel inputs with 10 ps more margin in the top's tree and global route sessions and adds a hold session at the fast corner to the ECO on the routed database; it was built by `make LEVEL=hcmp finish THREADS=8` from the tree stage on top run 18's placement and on lane run 9, whose layout and views did not change, and judged on commit 62f9002, whose change after 0b9ad4d touches the hand-off's lane views alone. The sign-off run was `signoff run signoff/hcmp.toml --record -j 6`; the project's checks ran on its netlists and parasitics.
+Every figure in the table below comes from lane run 9 and top run 19 (`runs/top_hold.rst`) unless it names another run. Top run 19 is the flow of commit 0b9ad4d, which repairs hold on the pixel inputs with 10 ps more margin in the top's tree and global route sessions and adds a hold session at the fast corner to the ECO on the routed database; it was built by `make LEVEL=hcmp finish THREADS=8` from the tree stage on top run 18's placement and on lane run 9, whose layout and views did not change, and judged on commit 62f9002, whose change after 0b9ad4d touches the hand-off's lane views alone. The sign-off run was `signoff run signoff/hcmp.toml --record -j 6`; the project's checks ran on its netlists and parasitics. The clean `make signoff` of commit 526ea3d rebuilt both levels byte for byte and gave the same figures (`runs/clean_signoff.rst`).
 
 * `hcmp_lane` is signed off: SIGNOFF PASS with 29 checks on lane run 9 (release 1.0's `make signoff`, and `signoff run --release`); its layout is unchanged.
 * `hcmp` gives **SIGNOFF OPEN** with 28 checks passed and nothing open but `macros`, the tool's fault (`tool:` row): every timing item, `electrical` (no pin over its slew or capacitance limit), drop, DRC, LVS, the outline goal. It is not signed off, since only SIGNOFF PASS is.
@@ -46,12 +46,12 @@ Release 1.0 (commit 1cf44ab, lane run 9 and top run 16) is recorded in `runs/rel
 Status
 ------
 
-Closed: the lane's sign-off; at the top, every check of its sign-off but the tool's `macros` row, which leaves it at SIGNOFF OPEN, the best that the tool can give this floorplan: every timing item in every mode and corner, `electrical`, the clocks, static drop, routing, DRC and LVS, the outline and utilization goals, its record row; every project check in the table, flat timing's hold at FF among them (top run 19).
+Closed: the lane's sign-off; at the top, every check of its sign-off but the tool's `macros` row, which leaves it at SIGNOFF OPEN, the best that the tool can give this floorplan: every timing item in every mode and corner, `electrical`, the clocks, static drop, routing, DRC and LVS, the outline and utilization goals, its record row; every project check in the table, flat timing's hold at FF among them (top run 19). A clean `make signoff` closes them again from nothing: `SIGNOFF_CLEAN=1 make signoff THREADS=8 SIGNOFF_JOBS=6 CORES=8-14` of commit 526ea3d, alone on the machine (`runs/clean_signoff.rst`), rebuilt both levels byte for byte as lane run 9 and top run 19 (the GDS but its time stamps) and gave `13 of 14 steps passed in 228 min, failed: signoff-hcmp`: SIGNOFF PASS for `hcmp_lane` (29 passed), SIGNOFF OPEN for `hcmp` (29 passed, open: `macros` alone, setup +8.9 ps and hold +9.2 ps as in top run 19), and every project check passed (final-targets, scan-sim of the lane, the top and flat with 72 of 72, clock-check at both levels, xcheck, switch-sim, flat timing with 126 of 126). The one failed step is the top's sign-off, since the summary counts a sign-off step as passed only on SIGNOFF PASS, which the tool's `macros` row rules out.
 
 Open:
 
-* `hcmp:macros` is a fault of the tool (`tool:` row, tried again with signoff 1.6d on top run 19): it compares bounding boxes, so each staging memory in its lane's notch counts as an overlap. `flow/place/check_overlap.tcl` on the notched outlines stands in; on top run 19's final database it finds 0 overlaps. The top can therefore give SIGNOFF OPEN at best.
-* `make signoff` from a clean checkout: `SIGNOFF_CLEAN=1 make signoff THREADS=8 CORES=8-14` of commit 0b9ad4d ran to its end in a clone of its own: `13 of 14 steps passed in 269 min, failed: signoff-hcmp`. It rebuilt the lane in 4,231 s, byte for byte lane run 9 (final database and its three views), and the top in 7,355 s, byte for byte top run 19 (tree, global route, routed, ECO and final databases, DEF, netlist; the GDS has the same size and differs in 1,188 bytes, the time stamps of its records). The lane's sign-off gave SIGNOFF PASS (29 checks), and every project check passed: final-targets at both levels, scan-sim of the lane, the top and flat (72 of 72), clock-check at both levels, xcheck, switch-sim and flat timing (126 of 126). The top's sign-off step did not give a verdict: the out-of-memory killer stopped it after 543 s, while a CI run of commit ff947bd ran beside it on the same 47 GB; by then 17 of its checks had reported, `slack` and `electrical` passed and `macros` open as in top run 19's own sign-off, and `drc`, `lvs`, `ir` and the rest had not. Even with a verdict this step counts as failed, since the top can give SIGNOFF OPEN at best. A clean `make signoff` with a top sign-off verdict has not been recorded; it needs the machine to itself.
+* `hcmp:macros` is a fault of the tool (`tool:` row, tried again with signoff 1.6d on top run 19 and in the clean run of commit 526ea3d): it compares bounding boxes, so each staging memory in its lane's notch counts as an overlap. `flow/place/check_overlap.tcl` on the notched outlines stands in; on top run 19's final database it finds 0 overlaps. The top can therefore give SIGNOFF OPEN at best.
+* The lane's placement stage does not always repeat at 8 threads: from the same floorplan the installed OpenROAD gave lane run 9's placement in 13 of 16 runs and another one (one more cell mirrored after legalization) in 3, one of them in the first start of the clean run, which was stopped for it (`runs/clean_signoff.rst`). At one thread 14 runs of 14 gave lane run 9's placement. So `make` from the committed files gives lane run 9 in most runs and another lane layout in about one of five, which would have to be judged on its own. Placing at one thread is not in the flow yet: it changes a file that both levels' stages hash and needs new runs of both levels.
 * Thin margins: the lane's setup slack is +2.6 ps at SS, on its P3 loop (lane run 9, also the flat worst); the top's setup is +8.9 ps at SS in `short` on a pixel input into lane 4, since the pixel inputs spend their window between hold at FF and setup at SS on hold (top run 18 had +47.5 ps there and +1.1 ps of hold); hold at FF is +9.2 ps in sign-off and +5.2 ps flat in `long` (top run 19).
 * The ECO's hold sessions swap flavours only, so a path with no slower flavour left, or with less setup slack than the guard (40 ps), keeps what the earlier stages gave it; on top run 19 none was left under the 8 ps margin.
 * The timed clock-switch simulation reads every lane multiplexer's low phase at about 484 to 487 ps at SS in steady state (top run 19; 483 to 485 ps in top run 18), since the falling edges of `clk_tdc_a` reach the lanes 15 to 18 ps after the rising ones. Its assertion allows 500 ps less each output's measured rise and fall difference, so a literal 500 ps rule would fail in every cycle; a broken interlock gives pulses of 118 ps. The negative runs were made on lane run 8 and top run 13 only.
@@ -77,7 +77,7 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 Building and hand-off
 ---------------------
 
-`make` builds every stage of both levels from the committed files, the lane first, into `build/LEVEL/`; `SIGNOFF_CLEAN=1 make signoff` does the same from nothing and then judges both levels (at 8 threads about 3.2 hours to GDS, 4,231 s for the lane and 7,355 s for the top in the clean run of commit 0b9ad4d beside other runs, then about 2 hours of sign-off and checks). Runs repeat exactly at a fixed thread count, so keep `THREADS=8`.
+`make` builds every stage of both levels from the committed files, the lane first, into `build/LEVEL/`; `SIGNOFF_CLEAN=1 make signoff` does the same from nothing and then judges both levels (at 8 threads 2 hours to GDS alone on the machine, 2,363 s for the lane and 4,834 s for the top in the clean run of commit 526ea3d, then 1.8 hours of sign-off and checks). Keep `THREADS=8`: the tree and routing stages repeat exactly at a fixed thread count, and the lane's placement stage gives lane run 9's placement in most runs but not all (see Open). The sign-off runs take 6 jobs (`SIGNOFF_JOBS`): at 6 the top's sign-off run peaked at 33.7 GB of the machine's 47 GB.
 
 `make handoff` then writes the views that chip integration receives into `build/handoff/hcmp/` and `build/handoff/hcmp_lane/`, with `build/handoff/manifest.tsv` listing every file with its level, corner, mode, size and checksum: GDS, LEF abstract, Liberty at SS, TT and FF (the top's one per mode and corner), the gate-level netlists with and without supplies, SPEF per corner, and SDC per mode and corner with the clock insertion at each clock pin. `doc/integration.rst` is the integrator's guide to them. None of these files is committed. On the layouts of lane run 9 and top run 19 (`make handoff HANDOFF_JOBS=3 THREADS=1`) it built every view of both levels and read each back, the lane's views also with the read-back of the lane's views for the top: 280 passed, 0 failed in 1,594 s, with the same worst slack as sign-off in all 18 modes and corners of both levels. Before the hand-off's lane views had the input slew limits, top run 18's gave 264 of 264 in 2,656 s, and timed the top at FF in `short` 18.1 ps better than sign-off. `make handoff-check HANDOFF_DIR=...` checks a received hand-off against its manifest.
 
@@ -99,7 +99,7 @@ Other targets
 | `make synth`, `scan`, `floorplan`, `pdn`, `place` with `LEVEL=hcmp_lane` or `LEVEL=hcmp` | one stage, redone only when its inputs' content changed |
 | `make cts`, `route`, `eco`, `finish` with `LEVEL=...`, `make LEVEL=hcmp_lane views` | clock tree, routing, the ECO on the routed database (SLVT drivers for nets over their slew or capacitance limits), fill and GDS, and the routed lane's LEF and Liberty per corner for the top |
 | `make clock-check`, `make flat-timing`, `make final-targets` | the project's own checks on the final layouts |
-| `make signoff`, `SIGNOFF_CLEAN=1 make signoff` | both levels built to GDS (from nothing with `SIGNOFF_CLEAN=1`), then the sign-off runs, the simulations of the final netlists and the project's checks, which wait for the sign-off runs whose files they read; a summary line counts the steps. It needs the machine to itself: in the release run its top sign-off run, with another sign-off run of the top and three simulations beside it, was killed by the out-of-memory killer on 47 GB, and in the clean run of commit 0b9ad4d so was its top sign-off run, with a CI run beside it. The summary counts `signoff-hcmp` as failed unless the top gives SIGNOFF PASS, which the tool's `macros` row rules out |
+| `make signoff`, `SIGNOFF_CLEAN=1 make signoff` | both levels built to GDS (from nothing with `SIGNOFF_CLEAN=1`), then the sign-off runs, the simulations of the final netlists and the project's checks, which wait for the sign-off runs whose files they read; a summary line counts the steps. It needs the machine to itself: in the release run its top sign-off run, with another sign-off run of the top and three simulations beside it, was killed by the out-of-memory killer on 47 GB, and in the clean run of commit 0b9ad4d so was its top sign-off run, at 8 jobs with a CI run beside it; alone, at 6 jobs (`SIGNOFF_JOBS`, now the default), it peaked at 33.7 GB. The summary counts `signoff-hcmp` as failed unless the top gives SIGNOFF PASS, which the tool's `macros` row rules out |
 | `make cases`, `make model-check` | the test cases from the reference model, and the model's self-checks |
 | `make model` | the Murphi model of the pixel pipeline (several minutes) |
 | `make switch-sim`, `make scan-sim`, `make xcheck` | clock-switch, scan shift and four-state simulations |
