@@ -501,3 +501,6 @@ The layout pictures are generated files. ``hcmp_route.png`` and ``hcmp_route_sma
    * - ``SIGNOFF_CLEAN=1 make signoff THREADS=8 SIGNOFF_JOBS=6 CORES=8-14`` on a clean clone, alone on the machine (``clean_signoff.rst``)
      - 526ea3d
      - 13 of 14 steps passed in 228 min (lane 2,363 s, top 4,834 s), both levels byte for byte lane run 9 and top run 19 (the GDS but its time stamps); lane SIGNOFF PASS (29 passed); top SIGNOFF OPEN (29 passed, open ``macros`` only), counted as the failed step; every project check passed (flat timing 126 of 126, flat scan 72 of 72)
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 8 cores, otherwise idle machine
+     - 2a215dd
+     - 11 passed, 0 failed in 878 s
