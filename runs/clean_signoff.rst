@@ -6,7 +6,7 @@ One ``make signoff`` from nothing, on a fresh clone of commit 526ea3d, with the 
 The command
 -----------
 
-``SIGNOFF_CLEAN=1 make signoff THREADS=8 SIGNOFF_JOBS=6 CORES=8-14``: both build folders removed, both levels rebuilt at 8 threads with the routing stages on cores 8 to 14, then the sign-off runs at 6 jobs (as in top run 19's own sign-off; the default is ``THREADS``, and the earlier clean runs ran them at 8) and the project's checks on their netlists and parasitics.
+``SIGNOFF_CLEAN=1 make signoff THREADS=8 SIGNOFF_JOBS=6 CORES=8-14``: both build folders removed, both levels rebuilt at 8 threads with the routing stages on cores 8 to 14, then the sign-off runs at 6 jobs (as in top run 19's own sign-off; the default was ``THREADS`` at commit 526ea3d and is 6 since, and the earlier clean runs ran them at 8) and the project's checks on their netlists and parasitics.
 
 It ran to its end: ``== signoff: 13 of 14 steps passed in 228 min, failed: signoff-hcmp``. The one failed step is the top's sign-off run, whose verdict is SIGNOFF OPEN with nothing open but the tool's ``macros`` row; the summary counts a sign-off step as passed only on SIGNOFF PASS.
 
