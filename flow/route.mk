@@ -80,10 +80,10 @@ CTS_LEVEL_SETTINGS_hcmp = $(TRUNK_BUFFER) $(TRUNK_Y) $(DELAY_BUFFER) $(MATCH_TOL
 CTS_SETTINGS = $(LEVEL) $(CTS_LEVEL_SETTINGS_$(LEVEL)) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) \
   $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_MODES) $(THREADS) $(shell openroad -version)
 CTS_INPUTS = $(BUILD)/5_place.odb flow/route.mk $(LEVEL_SETTINGS) flow/cts/$(CTS_SCRIPT).tcl flow/cts/tree.tcl flow/cts/corners.tcl \
-  flow/cts/hold.tcl flow/floorplan/query.tcl $(CTS_AFTER) $(FLOW_LIBS) \
+  flow/cts/hold.tcl flow/route/session.tcl flow/floorplan/query.tcl $(CTS_AFTER) $(FLOW_LIBS) \
   $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(LANE_LATENCY_FILE) $(wildcard constraints/$(LEVEL)/*.sdc)
 GROUTE_SETTINGS = $(LEVEL) $(ROUTE_LAYER_ADJUSTMENT) $(GROUTE_ALLOW_CONGESTION) $(GROUTE_REPAIR) $(GROUTE_HOLD_MODES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_MODES) $(THREADS) $(shell openroad -version)
-GROUTE_INPUTS = $(BUILD)/6_1_cts.odb flow/route.mk $(LEVEL_SETTINGS) flow/route/groute.tcl flow/cts/hold.tcl flow/cts/corners.tcl \
+GROUTE_INPUTS = $(BUILD)/6_1_cts.odb flow/route.mk $(LEVEL_SETTINGS) flow/route/groute.tcl flow/route/session.tcl flow/cts/hold.tcl flow/cts/corners.tcl \
   $(GROUTE_AFTER)
 DROUTE_SETTINGS = $(LEVEL) $(DRT_END_ITERATION) $(THREADS) $(shell openroad -version)
 DROUTE_INPUTS = $(BUILD)/6_2_groute.odb flow/route.mk $(LEVEL_SETTINGS) flow/route/droute.tcl
@@ -91,7 +91,7 @@ ECO_SETTINGS = $(LEVEL) $(MAIN_CORNERS) $(DRT_END_ITERATION) $(THREADS) $(shell 
 ECO_INPUTS = $(BUILD)/6_3_route.odb flow/route.mk $(LEVEL_SETTINGS) flow/route/eco.tcl flow/cts/corners.tcl $(FLOW_LIBS) \
   $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(wildcard constraints/$(LEVEL)/*.sdc)
 FINISH_SETTINGS = $(LEVEL) $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(THREADS) $(shell openroad -version)
-FINISH_INPUTS = $(BUILD)/6_4_eco.odb flow/route.mk $(LEVEL_SETTINGS) $(wildcard flow/finish/*.tcl) $(CELL_GDS) $(GDS_LAYER_TECH)
+FINISH_INPUTS = $(BUILD)/6_4_eco.odb flow/route.mk $(LEVEL_SETTINGS) $(wildcard flow/finish/*.tcl) flow/cts/corners.tcl $(CELL_GDS) $(GDS_LAYER_TECH)
 
 # Run an OpenROAD script of a stage, pinned to THREADS cores when CORES names them
 # Use: $(call stage_run,LOG,SETTINGS,SCRIPT)

@@ -60,6 +60,12 @@ proc report_mode {mode tag} {
   return $line
 }
 
+# Write a stage's worst paths of both checks to one report
+proc write_paths {file} {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $file
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $file
+}
+
 # Global routing adjustments
 # ROUTE_LAYER_ADJUSTMENT is one fraction for every routing layer, or pairs of a layer range and its
 # fraction.

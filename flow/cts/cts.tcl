@@ -57,8 +57,7 @@ puts "== cts $level: $insertion"
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency -include_internal_latency > $reports/cts_latency.rpt
 set before [report_mode short "after the tree"]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/cts_short_before.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/cts_short_before.rpt
+write_paths $reports/cts_short_before.rpt
 
 # Repair setup, then hold
 set start [clock seconds]
@@ -72,23 +71,4 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 puts "== cts $level: repair in [expr {[clock seconds] - $start}] s"
 
-# Legalize the repair
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-optimize_mirroring
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-
-set after [report_mode short "after repair"]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/cts_short.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/cts_short.rpt
-set channel [open $reports/cts_summary.txt w]
-puts $channel $insertion
-puts $channel $before
-puts $channel $after
-close $channel
-
-write_db $build/6_1_cts.odb
-puts "== cts $level: wrote $build/6_1_cts.odb"
+close_tree_stage [list $insertion $before]

@@ -1,16 +1,11 @@
 # Hold repair of one mode, after the clock tree (STAGE cts) or at global route (STAGE groute)
 
-set level $::env(LEVEL)
-set build $::env(BUILD)
 set mode $::env(MODE)
 set stage $::env(STAGE)
-set reports $build/reports
-set database [dict get {cts 6_1_cts.odb groute 6_2_groute.odb} $stage]
 set routed [expr {$stage eq "groute"}]
-puts "== $stage $level: reading $build/$database for the $mode mode"
-read_db $build/$database
-source flow/cts/corners.tcl
-read_wire_models
+set session_db [dict get {cts 6_1_cts.odb groute 6_2_groute.odb} $stage]
+set session_note " for the $mode mode"
+source flow/route/session.tcl
 read_mode $mode
 
 # Time the placement, or route again to time the wires
@@ -89,5 +84,5 @@ puts $channel $before
 puts $channel $after
 close $channel
 
-write_db $build/$database
-puts "== $stage $level: wrote $build/$database"
+write_db $build/$session_db
+puts "== $stage $level: wrote $build/$session_db"

@@ -232,3 +232,26 @@ proc fast_clock_entry {block ports switch_cells buffer} {
   }
   puts "== $::env(STAGE) $::env(LEVEL): [llength $ports] port buffers drive their switches, $removed source tree buffers removed"
 }
+
+# Legalize a tree stage's repair, report it and write the stage's database
+# The summary holds the lines given, then the short mode's slack after the repair.
+proc close_tree_stage {lines} {
+  set level $::env(LEVEL)
+  set build $::env(BUILD)
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  mirror_cells [ord::get_db_block] "cts $level"
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+
+  lappend lines [report_mode short "after repair"]
+  write_paths $build/reports/cts_short.rpt
+  set channel [open $build/reports/cts_summary.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+
+  write_db $build/6_1_cts.odb
+  puts "== cts $level: wrote $build/6_1_cts.odb"
+}

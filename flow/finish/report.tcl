@@ -24,8 +24,7 @@ read_mode $mode
 set summary [report_mode $mode "final"]
 
 # Report the worst paths of each check
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/final_$mode.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/final_$mode.rpt
+write_paths $reports/final_$mode.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final_$mode.rpt
 
 # Measure insertion and skew over the flops and memories of each clock

@@ -364,3 +364,88 @@ proc boxes_area {boxes} {
   }
   return $area
 }
+
+# Mirror cells about their vertical axis where that shortens their nets
+# This stands in for optimize_mirroring, which took its candidates in an order that changed from one
+# session to the next: from one legalized placement it mirrored 8,164 cells in some runs of the
+# lane's placement stage and 8,165 in others (runs/placement_repeat.rst). The steps are the same,
+# but nets of equal length are taken in name order. Candidates are the movable core cells with a pin
+# on the edge of a net's box, taken from the longest net down, and a cell keeps its mirror image
+# only where that shortens its nets. Supply and special nets, and nets of more than 100 pins, are
+# left out.
+proc mirror_cells {block label} {
+  set flip {R0 MY MY R0 MX R180 R180 MX}
+  set boxes [dict create]
+  set lengths {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set length [expr {[$box dx] + [$box dy]}]
+    dict set boxes [$net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $length]
+    lappend lengths [list [$net getName] $length]
+  }
+  set order [lsort -integer -decreasing -index 1 [lsort -index 0 $lengths]]
+
+  # Find the candidates
+  set candidates {}
+  set seen [dict create]
+  foreach entry $order {
+    set net [$block findNet [lindex $entry 0]]
+    lassign [dict get $boxes [lindex $entry 0]] x_min y_min x_max y_max
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isCore] || [$inst isFixed] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found && ($x == $x_min || $x == $x_max || $y == $y_min || $y == $y_max)} {
+        lappend candidates $inst
+        dict set seen [$inst getName] 1
+      }
+    }
+  }
+
+  # Mirror each candidate, and undo it where its nets grow
+  set before [tcl::mathop::+ 0 {*}[lmap entry $lengths {lindex $entry 1}]]
+  set mirrored 0
+  foreach inst $candidates {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $boxes [$net getName]]} {
+        lappend nets $net
+      }
+    }
+    set old_length 0
+    foreach net $nets {
+      incr old_length [lindex [dict get $boxes [$net getName]] 4]
+    }
+    set orient [$inst getOrient]
+    $inst setLocationOrient [dict get $flip $orient]
+    set new_length 0
+    set new_boxes {}
+    foreach net $nets {
+      set box [$net getTermBBox]
+      set length [expr {[$box dx] + [$box dy]}]
+      incr new_length $length
+      lappend new_boxes [$net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $length]
+    }
+    if {$new_length >= $old_length} {
+      $inst setLocationOrient $orient
+    } else {
+      dict for {name box} $new_boxes {
+        dict set boxes $name $box
+      }
+      incr mirrored
+    }
+  }
+  set after 0
+  dict for {name box} $boxes {
+    incr after [lindex $box 4]
+  }
+  puts [format "== %s: mirrored %d of %d candidate cells, net length %.1f um before and %.1f um after" \
+    $label $mirrored [llength $candidates] [ord::dbu_to_microns $before] [ord::dbu_to_microns $after]]
+  return $mirrored
+}

@@ -160,7 +160,7 @@ set start [clock seconds]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
+mirror_cells $block "place $level"
 check_placement -verbose
 puts "== place $level: detailed placement in [expr {[clock seconds] - $start}] s"
 

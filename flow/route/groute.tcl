@@ -1,12 +1,8 @@
 # Global routing
 
-set level $::env(LEVEL)
-set build $::env(BUILD)
-set reports $build/reports
-puts "== groute $level: reading $build/6_1_cts.odb"
-read_db $build/6_1_cts.odb
-source flow/cts/corners.tcl
-read_wire_models
+set session_db 6_1_cts.odb
+set session_note ""
+source flow/route/session.tcl
 read_mode short
 
 # Route globally
@@ -24,8 +20,7 @@ puts "== groute $level: global route in [expr {[clock seconds] - $start}] s"
 # Time the routes
 estimate_parasitics -global_routing
 set before [report_mode short "at global route"]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/groute_short_before.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/groute_short_before.rpt
+write_paths $reports/groute_short_before.rpt
 
 # Repair what the routes moved
 # A level may leave this out (GROUTE_REPAIR = 0): at the top, with its congested global route, design
@@ -58,8 +53,7 @@ global_connect
 
 estimate_parasitics -global_routing
 set after [report_mode short "after repair"]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/groute_short.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/groute_short.rpt
+write_paths $reports/groute_short.rpt
 set channel [open $reports/groute_summary.txt w]
 puts $channel $before
 puts $channel $after

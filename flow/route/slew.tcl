@@ -10,13 +10,9 @@
 # its route as the one that the detailed router follows. It reports the pins over their limits
 # before and after, and the short mode's timing.
 
-set level $::env(LEVEL)
-set build $::env(BUILD)
-set reports $build/reports
-puts "== groute $level: reading $build/6_2_groute.odb for design repair on the last route"
-read_db $build/6_2_groute.odb
-source flow/cts/corners.tcl
-read_wire_models
+set session_db 6_2_groute.odb
+set session_note " for design repair on the last route"
+source flow/route/session.tcl
 read_mode short
 
 # Count the pins over their slew or capacitance limit
