@@ -116,36 +116,3 @@ $(BUILD)/5_place.odb: $(BUILD)/stamps/5_place.sha
 	$(if $(BLOCK_LEFS),$(call run_logged,$(BUILD)/logs/5_place_overlap.log,$(OPENROAD_RUN) flow/place/check_overlap.tcl) &&) \
 	echo "== place $(LEVEL): global route $$(grep -A12 GRT-0096 $(BUILD)/logs/5_place.log | grep '^Total' | tr -s ' ')" && \
 	echo "== place $(LEVEL): done in $$(( $$(date +%s) - start )) s"
-
-# Staging memory trial
-# Two variants: a notched lane with the memory standing in the notch, and a plain lane over a pair
-# of half-size memories in the south strip.
-TRIAL_DIR ?= build/work/trial
-TRIAL_NOTCH_SITES ?= 390
-TRIAL_NOTCH = LANE_SITES=1168 LANE_ROWS=601 NOTCH_SITES=$(TRIAL_NOTCH_SITES) NOTCH_ROWS=115 LANE_Y=12.96 \
-  TRIAL_VARIANT=notch TRIAL_DIR=$(TRIAL_DIR)/notch_$(TRIAL_NOTCH_SITES)
-TRIAL_PAIR = LANE_SITES=1168 LANE_ROWS=563 NOTCH_SITES=0 NOTCH_ROWS=0 LANE_Y=23.76 STAGING_GAP=8.56 \
-  TRIAL_VARIANT=pair TRIAL_DIR=$(TRIAL_DIR)/pair
-
-# Run one trial variant: lane, abstract, top, then the sign-off placement and macro checks
-# Use: $(call trial_run,SETTINGS,FOLDER)
-define trial_run
-@mkdir -p $(2)
-@$(call run_logged,$(2)/staging_lane.log,env $(1) $(OPENROAD_RUN) flow/trial/staging_lane.tcl)
-@env $(1) tclsh flow/trial/notch_abstract.tcl $(2)/staging_lane_raw.lef $(2)/staging_lane.lef M6 | tee $(2)/abstract.log
-@$(call run_logged,$(2)/staging_top.log,env $(1) $(OPENROAD_RUN) flow/trial/staging_top.tcl)
-@grep -E 'DRT-0199' $(2)/staging_top.log
-@(cd $(2) && signoff run trial.toml --only placement,macros -v > signoff.log 2>&1); \
-  grep -E '^(PASS|FAIL|ERROR) |^ +(pass|fail|error) |^SIGNOFF' $(2)/signoff.log
-endef
-
-.PHONY: trial trial-notch
-trial-notch:
-	@echo "== trial: notched lane, notch $(TRIAL_NOTCH_SITES) sites wide"
-	$(call trial_run,$(TRIAL_NOTCH),$(TRIAL_DIR)/notch_$(TRIAL_NOTCH_SITES))
-
-trial:
-	@echo "== trial: notched lane"
-	$(call trial_run,$(TRIAL_NOTCH),$(TRIAL_DIR)/notch_$(TRIAL_NOTCH_SITES))
-	@echo "== trial: plain lane over a memory pair"
-	$(call trial_run,$(TRIAL_PAIR),$(TRIAL_DIR)/pair)

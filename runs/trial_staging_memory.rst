@@ -1,7 +1,7 @@
 Staging memory trial
 ====================
 
-The staging memory ``fakeram_256x64`` is 16.72 um wide and 42.0 um high. ASAP7 allows a macro to be mirrored or turned by 180 degrees but not by 90, so the memory must stand upright, and it does not fit the 22 um south strip of the design plan. This trial tested the proposed fix, a notch in the south-west corner of every lane in which the lane's staging memory stands, with its lower part in the top's south strip. It was run before any real netlist existed, on small generated netlists, and you can repeat it with ``make trial``.
+The staging memory ``fakeram_256x64`` is 16.72 um wide and 42.0 um high. ASAP7 allows a macro to be mirrored or turned by 180 degrees but not by 90, so the memory must stand upright, and it does not fit the 22 um south strip of the design plan. This trial tested the proposed fix, a notch in the south-west corner of every lane in which the lane's staging memory stands, with its lower part in the top's south strip. It was run before any real netlist existed, on small generated netlists. Its scripts (``flow/trial/``) and the targets ``make trial`` and ``make trial-notch`` were removed once the floorplan was settled, since the repository holds only the full-size design; they can still be run from a checkout of commit 32eb9f0.
 
 What was run
 ------------
