@@ -123,7 +123,8 @@ final-targets:
 # Whole sign-off
 # Each level is built to GDS, the lane first, and judged by the sign-off tool and the project's own
 # checks. A step runs only when the steps that it needs have passed, and the summary counts a
-# skipped step as failed. SIGNOFF_CLEAN=1 removes both levels' build folders first.
+# skipped step as failed. Steps that share no files run side by side. SIGNOFF_CLEAN=1 removes both
+# levels' build folders first.
 SIGNOFF_LOG_DIR ?= build/signoff-run
 SIGNOFF_CLEAN ?= 0
 # Six jobs: the top's sign-off run peaked at 33.7 GB of the machine's 47 GB at six, in the clean run of
@@ -135,9 +136,12 @@ SIGNOFF_SCAN_NETLISTS = TOP_SCAN_NETLIST=$(call final_netlist,hcmp) LANE_SCAN_NE
 SIGNOFF_MAKE = $(LEVEL_MAKE)
 
 # Pass a sign-off run only on the verdict SIGNOFF PASS
-# SIGNOFF OPEN exits with 0 too, and leaves the design not signed off.
+# SIGNOFF OPEN exits with 0 too, and leaves the design not signed off. SIGNOFF_RECORD=1 writes the
+# runs' figures into runs/signoff.csv, which the record check compares with: give it only to a run
+# of new layouts, and commit the file.
 # Use: $(call signoff_level,LEVEL)
-signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR_$(1)) && \
+SIGNOFF_RECORD ?= 0
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR_$(1)) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) && \
   { grep -q '"verdict": "PASS"' $(SIGNOFF_DIR_$(1))/report.json || { echo "== signoff: $(1) is not signed off"; false; }; }
 
 # Run one step with its log, or record it as failed when a step that it needs has not passed
@@ -172,29 +176,36 @@ signoff:
 	@date +%s > $(SIGNOFF_LOG_DIR)/start
 	@$(if $(filter 1,$(SIGNOFF_CLEAN)),$(foreach level,$(LEVELS),$(SIGNOFF_MAKE) LEVEL=$(level) clean &&) true)
 
-# Build both levels to GDS
-	@$(call signoff_step,build-hcmp_lane,,$(SIGNOFF_MAKE) LEVEL=hcmp_lane finish $(LANE_VIEW_TARGETS))
-	@$(call signoff_step,build-hcmp,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp finish)
+# Sample the machine's memory in use every 30 s while this make runs
+	@make_pid=$$PPID; \
+	{ while kill -0 $$make_pid 2>/dev/null; do \
+	    echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')" >> $(SIGNOFF_LOG_DIR)/memory.txt; sleep 30; \
+	  done; } > /dev/null 2>&1 &
 
-# Judge and check the final layouts in three groups side by side
-# The sign-off runs go first, the lane's before the top's, since the top's reads the lane's report.
-# The simulations of the final netlists (scan shift at each level and flat, reset, and the clock
-# switch) and the project's own timing checks read the netlists and parasitics that the sign-off runs
-# write, so each waits for the runs whose files it reads. In the first SIGNOFF_CLEAN=1 run they
-# started beside the sign-off runs, found no netlist and failed at once. The flat scan shift
-# simulation takes about an hour, the top's sign-off run about 40 minutes.
-	@{ $(call signoff_step,signoff-hcmp_lane,build-hcmp_lane,$(call signoff_level,hcmp_lane)); \
-	  $(call signoff_step,signoff-hcmp,build-hcmp,$(call signoff_level,hcmp)); } & \
-	{ $(call signoff_step,scan-sim-flat,build-hcmp,$(SIGNOFF_MAKE) LEVEL=flat scan-sim $(SIGNOFF_SCAN_NETLISTS),signoff-hcmp_lane signoff-hcmp); } & \
-	{ $(call signoff_step,final-targets-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane final-targets); \
-	  $(call signoff_step,final-targets-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp final-targets); \
-	  $(call signoff_step,scan-sim-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane scan-sim $(SIGNOFF_SCAN_NETLISTS),signoff-hcmp_lane); \
-	  $(call signoff_step,clock-check-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane clock-check,signoff-hcmp_lane); \
-	  $(call signoff_step,scan-sim-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp scan-sim $(SIGNOFF_SCAN_NETLISTS),signoff-hcmp); \
-	  $(call signoff_step,xcheck,build-hcmp,$(SIGNOFF_MAKE) xcheck $(SIGNOFF_NETLISTS),signoff-hcmp_lane signoff-hcmp); \
-	  $(call signoff_step,switch-sim,build-hcmp,$(SIGNOFF_MAKE) switch-sim $(SIGNOFF_NETLISTS),signoff-hcmp_lane signoff-hcmp); \
-	  $(call signoff_step,clock-check-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp clock-check,signoff-hcmp_lane signoff-hcmp); \
-	  $(call signoff_step,flat-timing,build-hcmp,$(SIGNOFF_MAKE) flat-timing,signoff-hcmp_lane signoff-hcmp); } & \
+# Build the lane
+	@$(call signoff_step,build-hcmp_lane,,$(SIGNOFF_MAKE) LEVEL=hcmp_lane finish $(LANE_VIEW_TARGETS))
+
+# Build and judge the top beside the lane's sign-off run and checks
+# The top's sign-off run reads the lane's report, so it waits for the lane's run. The simulations of
+# the final netlists (scan shift at each level and flat, reset, and the clock switch) and the timing
+# checks read the netlists and parasitics that the sign-off runs write, so each waits for the runs
+# whose files it reads, and then they run side by side. The flat scan shift simulation, about 45
+# minutes, ends last.
+	@{ $(call signoff_step,build-hcmp,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp finish); \
+	  { $(call signoff_step,final-targets-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp final-targets); } & \
+	  $(call signoff_step,signoff-hcmp,build-hcmp,$(call signoff_level,hcmp),signoff-hcmp_lane); \
+	  { $(call signoff_step,scan-sim-flat,build-hcmp,$(SIGNOFF_MAKE) LEVEL=flat scan-sim $(SIGNOFF_SCAN_NETLISTS),signoff-hcmp_lane signoff-hcmp); } & \
+	  { $(call signoff_step,flat-timing,build-hcmp,$(SIGNOFF_MAKE) flat-timing,signoff-hcmp_lane signoff-hcmp); } & \
+	  { $(call signoff_step,clock-check-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp clock-check,signoff-hcmp_lane signoff-hcmp); } & \
+	  { $(call signoff_step,switch-sim,build-hcmp,$(SIGNOFF_MAKE) switch-sim $(SIGNOFF_NETLISTS),signoff-hcmp_lane signoff-hcmp); } & \
+	  { $(call signoff_step,xcheck,build-hcmp,$(SIGNOFF_MAKE) xcheck $(SIGNOFF_NETLISTS),signoff-hcmp_lane signoff-hcmp); } & \
+	  { $(call signoff_step,scan-sim-hcmp,build-hcmp,$(SIGNOFF_MAKE) LEVEL=hcmp scan-sim $(SIGNOFF_SCAN_NETLISTS),signoff-hcmp); } & \
+	  wait; } & \
+	{ $(call signoff_step,signoff-hcmp_lane,build-hcmp_lane,$(call signoff_level,hcmp_lane)); \
+	  { $(call signoff_step,final-targets-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane final-targets); } & \
+	  { $(call signoff_step,scan-sim-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane scan-sim $(SIGNOFF_SCAN_NETLISTS),signoff-hcmp_lane); } & \
+	  { $(call signoff_step,clock-check-hcmp_lane,build-hcmp_lane,$(SIGNOFF_MAKE) LEVEL=hcmp_lane clock-check,signoff-hcmp_lane); } & \
+	  wait; } & \
 	wait
 
 # Sum up
@@ -202,6 +213,12 @@ signoff:
 	total=$$(grep -c . $$steps); \
 	failing=$$(sed -n 's/ failed$$//p' $$steps | paste -s -d ' '); \
 	minutes=$$(( ($$(date +%s) - $$(cat $(SIGNOFF_LOG_DIR)/start)) / 60 )); \
+	if test -s $(SIGNOFF_LOG_DIR)/memory.txt; then \
+	  awk '$$2 > peak {peak = $$2; at = $$1} END {printf "== signoff: peak memory in use %.1f GB, %d min after the start (30 s samples in %s)\n", peak / 1024, (at - start) / 60, FILENAME}' \
+	    start=$$(cat $(SIGNOFF_LOG_DIR)/start) $(SIGNOFF_LOG_DIR)/memory.txt; \
+	else \
+	  echo "== signoff: memory was not sampled"; \
+	fi; \
 	if test -z "$$failing"; then \
 	  echo "== signoff: $$total of $$total steps passed in $$minutes min"; \
 	else \
