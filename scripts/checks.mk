@@ -96,7 +96,7 @@ SCAN_PARTS = $(SCAN_PARTS_$(LEVEL))
 SCAN_NETLIST_hcmp := $(TOP_SCAN_NETLIST)
 SCAN_NETLIST_hcmp_lane := $(LANE_SCAN_NETLIST)
 SCAN_DEFINES = $(if $(filter hcmp,$(SCAN_PARTS)),-DSCAN_TOP)
-SCAN_STUB = $(if $(filter hcmp_lane,$(SCAN_PARTS)),,$(if $(SCAN_PARTS),scripts/scan_sim/lane_stub.sv))
+SCAN_STUB = $(if $(filter hcmp_lane,$(SCAN_PARTS)),,$(if $(SCAN_PARTS),$(SCAN_DIR)/lane_stub.sv))
 
 scan-sim:
 	@test -n "$(SCAN_PARTS)" || { echo "== scan-sim: LEVEL must be hcmp_lane, hcmp or flat"; echo "0 passed, 1 failed"; exit 1; }
@@ -104,6 +104,8 @@ scan-sim:
 	@mkdir -p $(SCAN_DIR) && date +%s > $(SCAN_DIR)/start
 	@echo "== scan-sim $(LEVEL): $(foreach part,$(SCAN_PARTS),$(SCAN_NETLIST_$(part)))"
 	@tclsh scripts/scan_sim/chains.tcl $(LEVEL) $(LANE_SCAN_REPORTS) $(TOP_SCAN_REPORTS) $(SCAN_DIR)/chains.svh \
+	  || { echo "0 passed, 1 failed"; exit 1; }
+	@$(foreach stub,$(SCAN_STUB),tclsh scripts/scan_sim/lane_stub.tcl rtl/lane/hcmp_lane.sv $(stub) &&) true \
 	  || { echo "0 passed, 1 failed"; exit 1; }
 	@$(foreach part,$(SCAN_PARTS),$(call rvt_names,$(SCAN_NETLIST_$(part)),$(SCAN_DIR)/$(part).v) &&) true
 	@$(call run_logged,$(SCAN_DIR)/compile.log,$(IVERILOG) $(SCAN_DEFINES) -I $(SCAN_DIR) -s scan_tb -o $(SCAN_DIR)/scan.vvp \

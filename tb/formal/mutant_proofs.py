@@ -4,6 +4,7 @@
 import argparse
 import os
 import pathlib
+import re
 import shutil
 import signal
 import subprocess
@@ -75,13 +76,43 @@ def mutate(edit, folder, module_name=None):
     return path
 
 
+# Write the pixel's ports for the harness, less the bank ports that it joins inside
+# A port line of any other form stops the run, rather than leave a port out of the harness.
+def pixel_ports(folder):
+    source = ROOT / "rtl/lane/pixel_hist.sv"
+    header = re.search(r"^module pixel_hist\n(.*?)^\);", source.read_text(), re.MULTILINE | re.DOTALL)
+    if not header:
+        sys.exit(f"error: {source} has no header of module pixel_hist")
+    ports = []
+    outputs = 0
+    for line in header.group(1).splitlines():
+        code = line.split("//")[0].strip()
+        if code in ("", "(") or re.fullmatch(r"import \S+;", code):
+            continue
+        port = re.fullmatch(r"(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)\s*,?", code)
+        if not port:
+            sys.exit(f"error: {source}: cannot read the port line {code!r}")
+        if port.group(3).startswith("bank_"):
+            continue
+        ports.append("  " + code.rstrip(",").rstrip() + ",\n")
+        outputs += port.group(1) == "output"
+    if not outputs:
+        sys.exit(f"error: {source}: module pixel_hist has no outputs besides its bank ports")
+    path = folder / "pixel_hist_ports.svh"
+    path.write_text("".join(ports))
+    print(f"pixel_bank: {len(ports)} ports of pixel_hist, {outputs} of them outputs", flush=True)
+    return path
+
+
 # Prove the pixel and its bank equal, the write mask left unmatched
 def pixel_bank_eqy(folder, edit):
     gate_hist = mutate(edit, folder / "gate")
+    ports = pixel_ports(folder)
     common = [ROOT / "rtl/lane/bank_ram.sv", ROOT / "rtl/macros/fakeregfile_64x64.sv", FORMAL / "pixel_bank.sv"]
     gold = [ROOT / PACKAGE, ROOT / "rtl/lane/pixel_hist.sv"] + common
     gate = [ROOT / PACKAGE, gate_hist] + common
-    read = "read_slang --top pixel_bank -D SYNTHESIS {}\nprep -top pixel_bank\nmemory_map\nflatten\nopt_clean\n"
+    read = (f"read_slang --top pixel_bank -D SYNTHESIS -I {ports.parent} {{}}\n"
+            "prep -top pixel_bank\nmemory_map\nflatten\nopt_clean\n")
     config = folder / "pixel_bank.eqy"
     config.write_text(
         "[gold]\n" + read.format(" ".join(map(str, gold))) + "\n"

@@ -3,27 +3,9 @@
 module pixel_bank
   import hcmp_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      pass_all,
-  input  logic [COUNT_BITS-1:0]     threshold,
-  input  logic [COUNT_BITS-1:0]     ceiling,
-  input  logic [14:0]               thin_bits,
-  input  logic [3:0]                round_bits,
-  input  logic                      event_valid,
-  input  logic [7:0]                event_bin,
-  input  logic                      clear,
-  input  logic [BANK_ADDR_BITS-1:0] clear_addr,
-  input  logic                      drain_read,
-  input  logic [BANK_ADDR_BITS-1:0] drain_addr,
-  input  logic                      line_done,
-  output logic [WORD_BITS-1:0]      bank_word,
-  output logic                      hold,
-  output logic                      idle,
-  output logic                      dropped,
-  output logic                      saturated,
-  output logic [EXP_BITS-1:0]       exponent,
-  output logic [COUNT_BITS-1:0]     peak
+  // Pixel ports less the bank's, written by mutant_proofs.py
+`include "pixel_hist_ports.svh"
+  output logic [WORD_BITS-1:0]      bank_word
 );
 
   logic                      bank_read;
