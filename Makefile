@@ -98,6 +98,16 @@ model:
 mutant-proofs:
 	python3 tb/formal/mutant_proofs.py --out build/formal
 
+# Checksums of each level's final files, the GDS without its time stamps, and the lane's views
+.PHONY: layout-digest
+layout-digest:
+	@for level in $(LEVELS); do \
+	  for file in 5_place.odb 6_final.odb 6_final.def 6_final.v; do md5sum build/$$level/$$file || exit 1; done; \
+	  python3 scripts/digest/gds_digest.py build/$$level/6_final.gds || exit 1; \
+	done
+	@md5sum build/hcmp_lane/hcmp_lane.lef build/hcmp_lane/hcmp_lane_SS.lib build/hcmp_lane/hcmp_lane_TT.lib \
+	  build/hcmp_lane/hcmp_lane_FF.lib
+
 # Checks of every landing (the README's test command)
 .PHONY: ci
 ci:
