@@ -295,6 +295,66 @@ Clock switch
 
 The sequencer sends the new select to all nine multiplexers and starts the next line only when all nine report the new source. Each multiplexer stops the old clock during its low phase and starts the new one, so its output never has a pulse under 500 ps. It settles on the new source within eight cycles of the slower clock. No transfer between a lane and the top is in flight during the switch. The coder may go on through a switch.
 
+The clock tree between the pins and a multiplexer output delays rising and falling edges by different amounts, so one phase of every cycle reaches the output shorter than it left the pin. This duty-cycle distortion may take at most 40 ps from a 500 ps phase. Every high and low phase at a multiplexer output must therefore be at least 460 ps, and a phase made by a switch must be no shorter than the steady phases of the source.
+
+The budget was derived from the final layouts of lane run 9 and top run 19 with ``make switch-dcd``, which sums the rising-edge and falling-edge delays of every cell and wire from each clock pin to each multiplexer output, taking the larger value of each delay at SS and the smaller at FF, as the timed switch simulation does. The largest distortion is 17.5 ps, at lane 6 from ``clk_tdc_b`` at SS, where the falling edge arrives 224.7 ps after the pin and the rising edge 207.2 ps. On every lane path 10.0 to 11.5 ps of it arises in the top's four buffers up to the lane's port (1.5 to 4 ps each), and most of the rest in the lane's port buffer (about 2.8 ps) and the merge OR cell (2 to 3 ps). The margin above it covers on-chip variation. Sign-off derates every delay by 5%, and because a rising and a falling edge are driven by different transistors, the two can move in opposite directions, which adds 5% of the sum of the two latencies (21.6 ps on that path). The measured 17.5 ps plus 21.6 ps is 39.1 ps, rounded up to 40 ps. At FF the same sum is at most 24.1 ps. The simulation's rounding of each delay to 1 ps falls inside the margin.
+
+.. list-table:: Fall less rise latency from the pin to each multiplexer output, ps (lane run 9, top run 19)
+   :header-rows: 1
+
+   * - Output
+     - SS, ``clk_tdc_a``
+     - SS, ``clk_tdc_b``
+     - FF, ``clk_tdc_a``
+     - FF, ``clk_tdc_b``
+   * - top
+     - 9.4
+     - 11.5
+     - 2.7
+     - 3.6
+   * - ``u_lane0``
+     - 15.0
+     - 16.2
+     - 7.3
+     - 8.5
+   * - ``u_lane1``
+     - 14.9
+     - 16.2
+     - 7.2
+     - 8.5
+   * - ``u_lane2``
+     - 16.2
+     - 17.2
+     - 8.5
+     - 9.5
+   * - ``u_lane3``
+     - 16.2
+     - 17.1
+     - 8.5
+     - 9.4
+   * - ``u_lane4``
+     - 16.3
+     - 16.9
+     - 8.7
+     - 9.0
+   * - ``u_lane5``
+     - 16.3
+     - 16.9
+     - 8.8
+     - 9.0
+   * - ``u_lane6``
+     - 15.6
+     - 17.5
+     - 8.0
+     - 9.7
+   * - ``u_lane7``
+     - 15.6
+     - 17.4
+     - 8.0
+     - 9.6
+
+Every figure is positive, so the falling edge arrives later and the low phase is the shorter one. When a layout changes, run ``make switch-dcd`` again. It fails when a path's distortion plus its 5% derate is over the budget.
+
 Resets
 ------
 

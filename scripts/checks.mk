@@ -1,6 +1,6 @@
 # Simulation checks
 
-.PHONY: switch-sim switch-sim-timed switch-sim-timed-negative scan-sim xcheck
+.PHONY: switch-sim switch-sim-timed switch-sim-timed-negative switch-dcd scan-sim xcheck
 
 # Current best netlists and scan reports
 TOP_NETLIST ?= build/hcmp/1_synth.v
@@ -48,7 +48,10 @@ verdict = passed=0; failed=0; \
   test $$failed -eq 0 -a $$passed -gt 0
 
 # Clock switch simulation of the whole block
-SWITCH_DIR := build/hcmp/checks/switch
+# Every multiplexer output is held to 500 ps less the duty-cycle distortion budget of the interface
+# specification (section Clock switch).
+SWITCH_DIR ?= build/hcmp/checks/switch
+SWITCH_DCD_BUDGET_PS ?= 40
 
 switch-sim:
 	@$(call need_file,switch-sim,$(TOP_NETLIST),run make synth LEVEL=hcmp first)
@@ -60,7 +63,7 @@ switch-sim:
 	@$(call run_logged,$(SWITCH_DIR)/compile.log,$(IVERILOG) -DNETLIST -Itb -s switch_tb -o $(SWITCH_DIR)/switch.vvp \
 	  rtl/lib/hcmp_pkg.sv $(SWITCH_DIR)/hcmp.v $(SWITCH_DIR)/hcmp_lane.v $(MEMORY_MODELS) $(CELL_MODELS) \
 	  scripts/switch_sim/switch_monitor.sv scripts/switch_sim/switch_tb.sv) || $(call cannot_run,switch-sim,$(SWITCH_DIR)/compile.log)
-	@$(call run_logged,$(SWITCH_DIR)/sim.log,$(VVP) $(SWITCH_DIR)/switch.vvp)
+	@$(call run_logged,$(SWITCH_DIR)/sim.log,$(VVP) $(SWITCH_DIR)/switch.vvp +dcd_budget_ps=$(SWITCH_DCD_BUDGET_PS))
 	@$(call verdict,switch-sim,$(SWITCH_DIR)/start,$(SWITCH_DIR)/sim.log)
 
 # Timed clock switch simulation of the whole block
@@ -73,10 +76,12 @@ SWITCH_TIMED_PICK_SS ?= max
 SWITCH_TIMED_PICK_TT ?= max
 SWITCH_TIMED_PICK_FF ?= min
 SWITCH_TIMED_PLUSARGS ?= +stops
+SWITCH_TIMED_CASES ?= interlock late mixed narrow
 switch_timed = env SWITCH_TIMED_DIR=$(SWITCH_TIMED_DIR) SWITCH_TIMED_CORNERS='$(SWITCH_TIMED_CORNERS)' \
   SWITCH_TIMED_THREADS=$(SWITCH_TIMED_THREADS) \
   SWITCH_TIMED_PICK_SS=$(SWITCH_TIMED_PICK_SS) SWITCH_TIMED_PICK_TT=$(SWITCH_TIMED_PICK_TT) \
   SWITCH_TIMED_PICK_FF=$(SWITCH_TIMED_PICK_FF) SWITCH_TIMED_PLUSARGS='$(SWITCH_TIMED_PLUSARGS)' \
+  SWITCH_TIMED_CASES='$(SWITCH_TIMED_CASES)' SWITCH_DCD_BUDGET_PS=$(SWITCH_DCD_BUDGET_PS) \
   SIGNOFF_DIR_hcmp_lane=$(SIGNOFF_DIR_hcmp_lane) SIGNOFF_DIR_hcmp=$(SIGNOFF_DIR_hcmp) \
   KIT_CELL_FILES='$(CELL_MODELS)' MEMORY_MODELS='$(MEMORY_MODELS)' IVERILOG='$(IVERILOG)' VVP='$(VVP)' \
   bash scripts/switch_sim/timed.sh $(1)
@@ -86,6 +91,30 @@ switch-sim-timed:
 
 switch-sim-timed-negative:
 	@$(call switch_timed,negative)
+
+# Duty-cycle distortion of the paths from the clock pins to the nine multiplexer outputs
+# One timing session per corner, side by side, takes the delays that the timed simulation takes.
+SWITCH_DCD_DIR ?= build/hcmp/checks/switch_dcd
+SWITCH_DCD_CORNERS ?= SS FF
+
+switch-dcd:
+	@rm -rf $(SWITCH_DCD_DIR) && mkdir -p $(SWITCH_DCD_DIR)
+	@echo "== switch-dcd: final netlists and parasitics from $(SIGNOFF_DIR_hcmp) and $(SIGNOFF_DIR_hcmp_lane)"
+	@start=$$(date +%s); \
+	for corner in $(SWITCH_DCD_CORNERS); do \
+	  log=$(SWITCH_DCD_DIR)/$$corner.log; \
+	  echo "== switch-dcd: $$corner session started, log in $$log"; \
+	  { env CHECK=switch-dcd MODE=dcd CORNER=$$corner $(LEVEL_INPUTS_hcmp) LIBERTY_WORK=$(SWITCH_DCD_DIR)/liberty \
+	      SWITCH_TIMED_PICK_SS=$(SWITCH_TIMED_PICK_SS) SWITCH_TIMED_PICK_TT=$(SWITCH_TIMED_PICK_TT) \
+	      SWITCH_TIMED_PICK_FF=$(SWITCH_TIMED_PICK_FF) SWITCH_DCD_BUDGET_PS=$(SWITCH_DCD_BUDGET_PS) \
+	      sta -no_splash -exit -threads $(SWITCH_TIMED_THREADS) scripts/switch_sim/dcd_table.tcl > $$log 2>&1; \
+	    grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $$log || echo "FAIL the session stopped before its end, see $$log" >> $$log; } & \
+	done; \
+	wait; \
+	for corner in $(SWITCH_DCD_CORNERS); do \
+	  grep -E '^(== |PASS |FAIL |   )' $(SWITCH_DCD_DIR)/$$corner.log; \
+	done; \
+	$(call tally,switch-dcd,$$start,$(SWITCH_DCD_DIR),$(SWITCH_DCD_DIR)/*.log)
 
 # Scan shift simulation of a level, or of the top with its eight lanes (LEVEL=flat)
 SCAN_DIR = $(BUILD)/checks/scan

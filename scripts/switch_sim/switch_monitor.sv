@@ -17,6 +17,21 @@ module switch_monitor #(
   localparam realtime SETTLE = 12.8;
   localparam realtime FOLLOW = 3.2;
 
+  // Every phase is held to MIN_PULSE less the duty-cycle distortion budget, given in ps by
+  // +dcd_budget_ps=N. Without it no allowance is known and the pulse width check fails.
+  realtime budget = 0.0;
+  bit      budget_given = 1'b0;
+  realtime allowed = MIN_PULSE;
+
+  initial begin
+    real budget_ps;
+    if ($value$plusargs("dcd_budget_ps=%f", budget_ps)) begin
+      budget_given = 1'b1;
+      budget = budget_ps / 1000.0;
+      allowed = MIN_PULSE - budget;
+    end
+  end
+
   // An output edge comes from a source when its delay after that source's last edge of the same
   // direction is the source's latency to this output, to within TOLERANCE. Each latency is
   // learned from the first output edge of its direction once the output has had SETTLE to take
@@ -28,10 +43,6 @@ module switch_monitor #(
 
   // Print only the first few failures of each kind
   localparam int REPORT_LIMIT = 4;
-
-  // A phase is judged against MIN_PULSE less the duty-cycle distortion that the tree gives the
-  // source itself, the difference of its rising and falling latencies, which is 0 without delays.
-  // Phases that end before clk_tdc_a's latencies are known wait for them.
 
   // Sample each source a quarter of its own period after its edges reach the output, clear of
   // every edge of it
@@ -60,11 +71,6 @@ module switch_monitor #(
 
   int      pulse_checks = 0;
   int      pulse_errors = 0;
-  realtime distortion = 0.0;
-  realtime early_phase [PENDING];
-  realtime early_end [PENDING];
-  logic    early_level [PENDING];
-  int      early_count = 0;
   int      settle_checks = 0;
   int      settle_errors = 0;
   int      late_errors = 0;
@@ -129,29 +135,12 @@ module switch_monitor #(
     if (phase < shortest_pulse) begin
       shortest_pulse = phase;
     end
-    pulse_width : assert (phase >= MIN_PULSE - distortion - 1.0e-6) else begin
+    pulse_width : assert (phase >= allowed - 1.0e-6) else begin
       pulse_errors++;
       if (pulse_errors <= REPORT_LIMIT) begin
-        $error("%s: %s phase of %0.3f ns ending at %0.3f ns", NAME, ended_rising ? "low" : "high", phase, ended);
+        $error("%s: %s phase of %0.3f ns ending at %0.3f ns, under the %0.3f ns allowed", NAME,
+               ended_rising ? "low" : "high", phase, ended, allowed);
       end
-    end
-  endfunction
-
-  // Set the allowed distortion once a source's latencies are known, and judge the waiting phases
-  function automatic void note_latencies();
-    realtime spread;
-    for (int source = 0; source < 2; source++) begin
-      if (latency[source][0] >= 0.0 && latency[source][1] >= 0.0) begin
-        spread = latency[source][1] - latency[source][0];
-        spread = spread < 0.0 ? -spread : spread;
-        distortion = spread > distortion ? spread : distortion;
-      end
-    end
-    if (latency[0][0] >= 0.0 && latency[0][1] >= 0.0) begin
-      for (int index = 0; index < early_count; index++) begin
-        judge_phase(early_phase[index], early_end[index], early_level[index]);
-      end
-      early_count = 0;
     end
   endfunction
 
@@ -176,14 +165,7 @@ module switch_monitor #(
       phases_in_reset++;
       shortest_in_reset = $realtime - last_edge < shortest_in_reset ? $realtime - last_edge : shortest_in_reset;
     end else if (armed_at >= 0.0 && last_edge >= armed_at) begin
-      if (latency[0][0] >= 0.0 && latency[0][1] >= 0.0) begin
-        judge_phase($realtime - last_edge, $realtime, level);
-      end else if (early_count < PENDING) begin
-        early_phase[early_count] = $realtime - last_edge;
-        early_end[early_count] = $realtime;
-        early_level[early_count] = level;
-        early_count++;
-      end
+      judge_phase($realtime - last_edge, $realtime, level);
     end
     last_edge = $realtime;
 
@@ -194,7 +176,6 @@ module switch_monitor #(
     // Learn the selected source's latency once the output has had its time to take it
     if (armed_at >= 0.0 && settled_by_now() && latency[target][level] < 0.0 && delay_target >= 0.0) begin
       latency[target][level] = delay_target;
-      note_latencies();
     end
 
     if (!came_from(1'b0, level, delay_a)) begin
@@ -327,9 +308,9 @@ module switch_monitor #(
 
   // One line of this multiplexer's figures
   function automatic string figures();
-    return $sformatf("%-8s shortest phase %0.3f ns, longest settling %0.3f ns, latency A %0.3f/%0.3f ns, B %0.3f/%0.3f ns (rise/fall), phases allowed down to %0.3f ns",
-                     NAME, shortest_pulse, longest_settle, latency[0][1], latency[0][0], latency[1][1], latency[1][0],
-                     MIN_PULSE - distortion);
+    return $sformatf("%-8s shortest phase %0.3f ns against %0.3f ns, %0.3f ns short of it, allowed %0.3f ns, %0d short; longest settling %0.3f ns, latency A %0.3f/%0.3f ns, B %0.3f/%0.3f ns (rise/fall)",
+                     NAME, shortest_pulse, MIN_PULSE, MIN_PULSE - shortest_pulse, allowed, pulse_errors, longest_settle,
+                     latency[0][1], latency[0][0], latency[1][1], latency[1][0]);
   endfunction
 
 endmodule

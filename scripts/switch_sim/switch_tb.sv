@@ -45,11 +45,14 @@ module switch_tb;
   // late: clk_tdc_b stops before the second switch to it and starts LATE_STOP after the select.
   // mixed: lane 7's clock gates are held on clk_tdc_a, and from the first switch to clk_tdc_b
   // the lane reports clk_tdc_b.
+  // narrow: lane 3's monitor sees its output with every falling edge NARROW_DELAY late, so that
+  // each low phase is shorter by the same amount.
   // With +glitch, clk_tdc_a has a high pulse of GLITCH_WIDTH while the resets are low, which
   // reaches every output and must be judged by no check.
   localparam realtime LATE_STOP = 20.0;
   localparam realtime GLITCH_AT = 30.2;
   localparam realtime GLITCH_WIDTH = 0.15;
+  localparam realtime NARROW_DELAY = 0.1;
 
   // Line settings: a short exposure and a small budget keep each line short
   localparam logic [31:0] EXPOSURE = 32'd40;
@@ -76,6 +79,7 @@ module switch_tb;
   bit    stops = 1'b0;
   bit    glitch = 1'b0;
   string fault = "";
+  bit    narrow = 1'b0;
   string sdf_file;
 
   // Stops of the idle source
@@ -93,6 +97,10 @@ module switch_tb;
     stops = $test$plusargs("stops");
     glitch = $test$plusargs("glitch");
     if ($value$plusargs("fault=%s", fault)) ;
+    narrow = fault == "narrow";
+    if (narrow) begin
+      $display("== switch-sim: fault narrow: lane 3's output judged with its falling edges %0.3f ns late", NARROW_DELAY);
+    end
 `ifdef TIMED
     // Annotate the layout's delays before anything moves, the top and each lane from its own file
     if ($value$plusargs("sdf=%s", sdf_file)) begin
@@ -118,6 +126,12 @@ module switch_tb;
   // each source's edges reach its output.
   logic armed = 1'b0;
 
+  // Delay the falling edges of lane 3's output for the narrow fault
+  wire  lane3_late_fall;
+  wire  lane3_judged;
+  assign #(0.0, NARROW_DELAY) lane3_late_fall = `MUX_OUT(dut.u_lane3);
+  assign lane3_judged = narrow ? lane3_late_fall : `MUX_OUT(dut.u_lane3);
+
   switch_monitor #(.NAME("top")) u_top (
     .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut)), .sel_b (dut.sel_b), .armed (armed)
   );
@@ -134,8 +148,7 @@ module switch_tb;
     .armed (armed)
   );
   switch_monitor #(.NAME("u_lane3")) u_lane3 (
-    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane3)), .sel_b (dut.sel_b),
-    .armed (armed)
+    .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (lane3_judged), .sel_b (dut.sel_b), .armed (armed)
   );
   switch_monitor #(.NAME("u_lane4")) u_lane4 (
     .clk_a (clk_tdc_a), .clk_b (clk_tdc_b), .mux_clk (`MUX_OUT(dut.u_lane4)), .sel_b (dut.sel_b),
@@ -569,6 +582,13 @@ module switch_tb;
 
   initial begin
     $display("== switch-sim: resets low for %0.0f ns with every clock running", RESET_LENGTH);
+    #0;
+    if (u_top.budget_given) begin
+      $display("== switch-sim: phases held to %0.3f ns, %0.3f ns less the duty-cycle distortion budget of %0.3f ns",
+               u_top.allowed, u_top.MIN_PULSE, u_top.budget);
+    end else begin
+      $display("== switch-sim: no +dcd_budget_ps= given, so the pulse width check will fail");
+    end
     #(RESET_LENGTH);
     @(posedge hclk);
     #0.2;
@@ -656,6 +676,9 @@ module switch_tb;
     int      edge_errors;
     int      level_errors;
     realtime shortest;
+    string   shortest_name;
+    realtime shortests [MUXES];
+    string   names [MUXES];
 
     pulse_checks = `ALL_MONITORS(pulse_checks);
     pulse_errors = `ALL_MONITORS(pulse_errors);
@@ -664,15 +687,18 @@ module switch_tb;
     late_errors = `ALL_MONITORS(late_errors);
     edge_errors = `ALL_MONITORS(edge_errors);
     level_errors = `ALL_MONITORS(level_errors);
-    shortest = u_top.shortest_pulse;
-    shortest = u_lane0.shortest_pulse < shortest ? u_lane0.shortest_pulse : shortest;
-    shortest = u_lane1.shortest_pulse < shortest ? u_lane1.shortest_pulse : shortest;
-    shortest = u_lane2.shortest_pulse < shortest ? u_lane2.shortest_pulse : shortest;
-    shortest = u_lane3.shortest_pulse < shortest ? u_lane3.shortest_pulse : shortest;
-    shortest = u_lane4.shortest_pulse < shortest ? u_lane4.shortest_pulse : shortest;
-    shortest = u_lane5.shortest_pulse < shortest ? u_lane5.shortest_pulse : shortest;
-    shortest = u_lane6.shortest_pulse < shortest ? u_lane6.shortest_pulse : shortest;
-    shortest = u_lane7.shortest_pulse < shortest ? u_lane7.shortest_pulse : shortest;
+    shortests = '{u_top.shortest_pulse, u_lane0.shortest_pulse, u_lane1.shortest_pulse, u_lane2.shortest_pulse,
+                  u_lane3.shortest_pulse, u_lane4.shortest_pulse, u_lane5.shortest_pulse, u_lane6.shortest_pulse,
+                  u_lane7.shortest_pulse};
+    names = '{"top", "u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_lane4", "u_lane5", "u_lane6", "u_lane7"};
+    shortest = shortests[0];
+    shortest_name = names[0];
+    foreach (shortests[index]) begin
+      if (shortests[index] < shortest) begin
+        shortest = shortests[index];
+        shortest_name = names[index];
+      end
+    end
 
     $display("== switch-sim: per multiplexer");
     $display("== switch-sim:   %s", u_top.figures());
@@ -685,8 +711,15 @@ module switch_tb;
     $display("== switch-sim:   %s", u_lane6.figures());
     $display("== switch-sim:   %s", u_lane7.figures());
     bus_read(ADDR_LINES, data);
-    tally("pulse width", pulse_checks > 0 && pulse_errors == 0,
-          $sformatf("%0d phases, %0d short, shortest %0.3f ns", pulse_checks, pulse_errors, shortest));
+    if (`EVERY_MONITOR(budget_given)) begin
+      tally("pulse width", pulse_checks > 0 && pulse_errors == 0,
+            $sformatf("%0d phases, %0d under %0.3f ns, shortest %0.3f ns (%s) against %0.3f ns, %0.3f ns short of it",
+                      pulse_checks, pulse_errors, u_top.allowed, shortest, shortest_name, u_top.MIN_PULSE,
+                      u_top.MIN_PULSE - shortest));
+    end else begin
+      tally("pulse width", 1'b0, $sformatf("no +dcd_budget_ps= given, %0d phases, shortest %0.3f ns (%s)", pulse_checks,
+                                            shortest, shortest_name));
+    end
     tally("settling", settle_checks > 0 && settle_errors == 0,
           $sformatf("%0d samples, %0d wrong (%0d late, %0d edges, %0d levels), longest %0.3f ns", settle_checks,
                     settle_errors, late_errors, edge_errors, level_errors, longest_settle_now()));

@@ -37,6 +37,7 @@ top_netlist=$SIGNOFF_DIR_hcmp/layout/final.v
 for file in "$lane_netlist" "$top_netlist"; do
   test -f "$file" || stop "$file is missing, run make signoff or a sign-off run first"
 done
+test -n "$SWITCH_DCD_BUDGET_PS" || stop "no duty-cycle distortion budget is given (SWITCH_DCD_BUDGET_PS)"
 for corner in $SWITCH_TIMED_CORNERS; do
   for level in hcmp_lane hcmp; do
     dir_var=SIGNOFF_DIR_$level
@@ -157,7 +158,7 @@ simulate() {
   local name=$1 corner=$2 sdf=$3 vvp=$4
   shift 4
   say "$name: $corner, $*"
-  $VVP "$vvp" -sdf-info +sdf="$sdf" "$@" 2>&1 \
+  $VVP "$vvp" -sdf-info +sdf="$sdf" +dcd_budget_ps="$SWITCH_DCD_BUDGET_PS" "$@" 2>&1 \
     | python3 -u scripts/switch_sim/timed_inputs.py annotation --summary "$dir/$corner.summary.json" --sdf "$sdf.*.sdf" \
       --log "$dir/$name.annotate.log" \
     | sed -u "s/^== switch-sim: /== switch-sim-timed $name: /" > "$dir/$name.log"
@@ -195,26 +196,52 @@ else
   # a patched copy of the lane's netlist, so that clk_tdc_a starts before clk_tdc_b stops.
   # late: clk_tdc_b stopped across the second switch to it, with a glitch in reset.
   # mixed: lane 7 held on clk_tdc_a by its gates' enables, reporting clk_tdc_b.
+  # narrow: lane 3's output judged with every falling edge 100 ps late.
+  # The cases run side by side, each a simulation of about 2.4 GB, so SWITCH_TIMED_CASES can split
+  # them across runs to stay within the machine's memory.
   corner=$first_corner
-  python3 scripts/switch_sim/timed_inputs.py netlist "$inputs/hcmp_lane.v" "$dir/hcmp_lane.interlock.v" \
-    --stick '\u_clock.u_switch.on_b_at_a:0' --stuck-list "$dir/interlock.stuck.json" || stop "no patched lane netlist"
-  stuck_type=$(python3 -c "import json,sys; print(' '.join(f'{c}:{v}' for i, c, v in json.load(open(sys.argv[1]))))" \
-    "$dir/interlock.stuck.json")
-  python3 scripts/switch_sim/timed_inputs.py models --kit $KIT_CELL_FILES --memory $MEMORY_MODELS \
-    --arcs "$dir/$corner.arcs.json" --stuck $stuck_type --out "$dir/models.interlock.v" || stop "no models"
-  python3 scripts/switch_sim/timed_inputs.py sdf "$dir/$corner.sta.sdf" "$dir/$corner.interlock" --corner "$corner" \
-    --pick "$(eval echo \$SWITCH_TIMED_PICK_$corner)" --lane-netlist "$inputs/hcmp_lane.v" --lanes $lanes \
-    --memory-types $memories --summary "$dir/$corner.interlock.summary.json" --arcs "$dir/$corner.interlock.arcs.json" \
-    --stuck-lane "$dir/interlock.stuck.json" || stop "no patched SDF"
-  compile interlock "$dir/hcmp.v" "$dir/hcmp_lane.interlock.v" "$dir/models.interlock.v"
+  cases=${SWITCH_TIMED_CASES:-interlock late mixed narrow}
+  for case in $cases; do
+    [[ " interlock late mixed narrow " == *" $case "* ]] || stop "no negative case $case"
+  done
+  chosen() {
+    [[ " $cases " == *" $1 "* ]]
+  }
+
+  # Patch the lane for the interlock case
+  if chosen interlock; then
+    python3 scripts/switch_sim/timed_inputs.py netlist "$inputs/hcmp_lane.v" "$dir/hcmp_lane.interlock.v" \
+      --stick '\u_clock.u_switch.on_b_at_a:0' --stuck-list "$dir/interlock.stuck.json" || stop "no patched lane netlist"
+    stuck_type=$(python3 -c "import json,sys; print(' '.join(f'{c}:{v}' for i, c, v in json.load(open(sys.argv[1]))))" \
+      "$dir/interlock.stuck.json")
+    python3 scripts/switch_sim/timed_inputs.py models --kit $KIT_CELL_FILES --memory $MEMORY_MODELS \
+      --arcs "$dir/$corner.arcs.json" --stuck $stuck_type --out "$dir/models.interlock.v" || stop "no models"
+    python3 scripts/switch_sim/timed_inputs.py sdf "$dir/$corner.sta.sdf" "$dir/$corner.interlock" --corner "$corner" \
+      --pick "$(eval echo \$SWITCH_TIMED_PICK_$corner)" --lane-netlist "$inputs/hcmp_lane.v" --lanes $lanes \
+      --memory-types $memories --summary "$dir/$corner.interlock.summary.json" --arcs "$dir/$corner.interlock.arcs.json" \
+      --stuck-lane "$dir/interlock.stuck.json" || stop "no patched SDF"
+    compile interlock "$dir/hcmp.v" "$dir/hcmp_lane.interlock.v" "$dir/models.interlock.v"
+  fi
+
+  # Run the chosen cases
   runs=()
-  simulate interlock "$corner" "$dir/$corner.interlock" "$dir/interlock.vvp" +switches=2 +time_limit=6000 &
-  runs+=($!)
-  simulate late "$corner" "$dir/$corner" "$dir/switch.vvp" +switches=2 +fault=late +glitch +time_limit=6000 &
-  runs+=($!)
-  simulate mixed "$corner" "$dir/$corner" "$dir/switch.vvp" +switches=2 +fault=mixed +time_limit=6000 &
-  runs+=($!)
-  follow "${runs[@]}" -- "$dir/interlock.log" "$dir/late.log" "$dir/mixed.log"
+  if chosen interlock; then
+    simulate interlock "$corner" "$dir/$corner.interlock" "$dir/interlock.vvp" +switches=2 +time_limit=6000 &
+    runs+=($!)
+  fi
+  if chosen late; then
+    simulate late "$corner" "$dir/$corner" "$dir/switch.vvp" +switches=2 +fault=late +glitch +time_limit=6000 &
+    runs+=($!)
+  fi
+  if chosen mixed; then
+    simulate mixed "$corner" "$dir/$corner" "$dir/switch.vvp" +switches=2 +fault=mixed +time_limit=6000 &
+    runs+=($!)
+  fi
+  if chosen narrow; then
+    simulate narrow "$corner" "$dir/$corner" "$dir/switch.vvp" +switches=2 +fault=narrow +time_limit=6000 &
+    runs+=($!)
+  fi
+  follow "${runs[@]}" -- $(for case in $cases; do echo "$dir/$case.log"; done)
   logs=$dir/negative.log
   {
     passed=0
@@ -222,6 +249,7 @@ else
     # Check that a case's run ended and that a result line of it matches a pattern
     # Use: expect CASE WHAT PATTERN
     expect() {
+      chosen "$1" || return 0
       if grep -q "^1 passed, 0 failed$" "$dir/$1.annotate.log" && grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$dir/$1.log" \
           && grep -qE "== switch-sim-timed $1: $3" "$dir/$1.log"; then
         echo "PASS $1: $2"
@@ -236,6 +264,9 @@ else
     expect late "the glitch in reset reached every output and fired nothing" "reset glitch +passed"
     expect mixed "settled_edge fired" "settling +FAILED .*\([0-9]+ late, [1-9][0-9]* edges"
     expect mixed "one_source fired" "one source at line start +FAILED"
+    expect narrow "pulse_width fired on lane 3" " +u_lane3 +shortest phase .*, [1-9][0-9]* short;"
+    expect narrow "pulse_width fired" "pulse width +FAILED"
+    expect narrow "the settling checks passed" "settling +passed"
     echo "$passed passed, $failed failed"
   } | tee "$logs" | sed -u 's/^/== switch-sim-timed negative: /'
 fi
