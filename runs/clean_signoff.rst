@@ -50,3 +50,5 @@ To tell the core set from chance, the lane's placement stage (``make LEVEL=hcmp_
 The placement stage is not pinned to ``CORES`` (only the tree and routing stages are), so the core set is not the cause: at 8 threads the installed OpenROAD gives one of two placements from the same files, and address-space randomization is not the cause either. At one thread all 14 runs gave lane run 9's placement, in 108 to 113 s on a core of its own (up to 240 s where two shared a core), against 100 to 135 s at 8 threads. Mirroring alone, run eight times more on lane run 9's placed database (four sessions at 8 threads, four at one), mirrored the same 1,910 cells each time, so the mirroring step seems to repeat on a given input and the difference to come from an earlier step of the stage at a precision that its log does not print; this was not traced further. The later stages gave the same databases in each clean run that started from the same placement.
 
 What this means: ``make`` from committed files gives lane run 9 in most runs, and in about one run of five another lane layout, which would then have to be judged on its own. The remedy found here, the placement stage at one thread, is not in the flow: it changes ``flow/place.mk``, which both levels' stages hash, so it needs new runs of both levels, and the top's placement at one thread has not been run.
+
+The one-thread remedy did not hold. In later repeats at one thread, six runs started together gave the other placement, and the cause was traced to the mirroring step, which the flow has since replaced (run record "Placement repeats").

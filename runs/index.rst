@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Up to placement, slack is at the slow corner with ideal clocks and parasitics estimated from placement, in the ``short`` and ``long`` modes. Routed rows give the sign-off's figures over all corners.
 
-The layout pictures are generated files. ``hcmp_route.png`` and ``hcmp_route_small.png`` come from top run 19, ``hcmp_place.png`` from top run 18 (whose placement top run 19 keeps), ``hcmp_lane_place.png`` from the release run (its placement, whose routed result equals lane run 9's), and ``hcmp_lane_route.png`` from lane run 9, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
+The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` and ``hcmp_route_small.png`` come from top run 20, ``hcmp_lane_place.png`` and ``hcmp_lane_route.png`` from lane run 10, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
 
 .. list-table::
    :header-rows: 1
@@ -504,3 +504,21 @@ The layout pictures are generated files. ``hcmp_route.png`` and ``hcmp_route_sma
    * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 8 cores, otherwise idle machine
      - 2a215dd
      - 11 passed, 0 failed in 878 s
+   * - ``make switch-dcd``, ``switch-sim``, ``switch-sim-timed`` and its negative cases with the fixed allowance, on lane run 9 and top run 19 (``switch_sim_timed.rst``)
+     - 3bb0002
+     - distortion 17.5 ps at most against the 40 ps budget (39.1 ps with its derate); timed 18 of 18, shortest phase 0.484 ns at SS (16 ps short of 500 ps), 0.492 ns at FF; negative cases 8 of 8, the new ``narrow`` case caught
+   * - the lane's placement stage at one thread from lane run 9's floorplan, in scratch folders and the checkout (``placement_repeat.rst``)
+     - 32eb9f0 and one-thread trials
+     - 6 runs gave the other placement, 7 lane run 9's, 1 in the checkout the other: one thread does not decide it; the logs part at the mirroring step
+   * - the placement stage with ``mirror_cells`` in place of ``optimize_mirroring`` (``placement_repeat.rst``)
+     - e967210
+     - lane 9 of 9 runs the same (``86fb2545``, 6,511 cells mirrored), in four environments and core sets; top 5 of 5 the same (``0844f599``), two of them on lane views with their timing groups in another order
+   * - lane run 10: ``make signoff THREADS=8 CORES=4-11 SIGNOFF_RECORD=1`` in the checkout, other runs beside it (``placement_repeat.rst``)
+     - e967210, with the ``make signoff`` of f140b8d
+     - SIGNOFF PASS (28 passed, record written): setup +18.8 ps at SS in ``short``, hold +10.9 ps at FF in ``shift``, drop 1.36%; 26,198 cells, SLVT 12.3%, utilization 54.1%; final-targets 20 of 20, scan shift 8 of 8, clock-check 18 of 18 (351.8 ps and 40.3 ps at SS); its later stages again in a scratch folder gave the same databases, DEF, netlist and GDS (time stamps aside), and the views the same arcs in another order
+   * - CI (``make ci``) on a clean clone, empty HOME, no standard input, 7 cores beside the top's routing
+     - 2397aa7
+     - 11 passed, 0 failed in 1,382 s
+   * - top run 20: the same ``make signoff`` (``placement_repeat.rst``)
+     - e967210, with the ``make signoff`` of f140b8d
+     - SIGNOFF FAIL (26 passed; failed ``electrical``: 7 gate enables of the coder up to 333.2 ps at SS against 320 ps; ``clocks``: 9 clock pins of the coder at 70.4 ps at TT against 60 ps; open ``macros``): setup +30.7 ps at SS in ``short``, hold +9.5 ps at FF, drop 0.785%, 22,938 cells; final-targets 35 of 35, scan shift top 8 of 8, xcheck 16 of 16, switch-sim 6 of 6, clock-check 18 of 18 (510.7 ps, 57.8 ps); flat timing 117 passed, 9 failed (the same enables in every mode and corner, timing met); its placement, tree and global route again in a scratch folder gave the same databases

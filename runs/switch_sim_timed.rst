@@ -1,6 +1,67 @@
 Timed clock-switch simulation on the release layouts
 ====================================================
 
+Fixed allowance, lane run 9 and top run 19
+------------------------------------------
+
+The pulse width assertion no longer learns its allowance from the output that it judges. Every output is held to 500 ps less the 40 ps duty-cycle distortion budget of the interface document (section Clock switch), so to 460 ps, and each run prints the literal shortest phase against 500 ps. ``make switch-dcd`` gives the distortion stage by stage. On the final layouts of lane run 9 and top run 19 (lane netlist ``9370bbb0``, top netlist ``6760f4cb``, bench of commit 3bb0002) the largest is 17.5 ps at SS, lane 6 from ``clk_tdc_b``, of which 10.0 to 11.5 ps arises in the top's four buffers before each lane's port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make switch-dcd``, SS and FF
+     - 8 passed, 0 failed (117 s); with the budget set to 30 ps, 3 passed, 1 failed
+   * - ``make switch-sim``, no delays
+     - 6 passed, 0 failed (1,432 s), shortest phase 0.500 ns
+   * - ``make switch-sim-timed``, SS and FF
+     - 18 passed, 0 failed (4,733 s)
+   * - ``make switch-sim-timed-negative``, cases ``interlock`` and ``mixed``
+     - 3 passed, 0 failed (3,313 s): the broken interlock's shortest phase 0.130 ns, 24 phases under 460 ps; the mixed select gave 205 wrong edges, 78 wrong levels and fired ``one_source``
+   * - the same, case ``late``
+     - 2 passed, 0 failed (3,216 s): 9 late settlings and 27 level errors; the reset glitch of 0.136 ns before reset release judged by nothing, as intended
+   * - the same, new case ``narrow`` (lane 3's monitor judges its output with every falling edge 100 ps late)
+     - 3 passed, 0 failed (3,307 s): 1,251 phases under 460 ps at lane 3 alone, shortest 0.385 ns. The learned allowance would have passed it: from the latencies printed (A 0.206/0.321 ns, B 0.207/0.325 ns) it would have allowed 0.382 ns. This was computed, not run. A first run of the case failed on a fault in its expected-output pattern, not in the bench, and was run again.
+
+Literal shortest phase of each output (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - top
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - lane 4
+     - lane 5
+     - lane 6
+     - lane 7
+   * - SS
+     - 0.492
+     - 0.486
+     - 0.487
+     - 0.485
+     - 0.485
+     - 0.484
+     - 0.484
+     - 0.485
+     - 0.485
+   * - FF
+     - 0.498
+     - 0.494
+     - 0.494
+     - 0.492
+     - 0.492
+     - 0.494
+     - 0.494
+     - 0.494
+     - 0.494
+
+The shortest phase is 0.484 ns at SS, 16 ps short of 500 ps, and 0.492 ns at FF. Each is a steady phase of a source, shortened by the trees' distortion, and no phase made by a switch is shorter. The literal rule of no pulse under 500 ps is therefore not met. The largest distortion plus its derate is 39.1 ps against the 40 ps budget, so a layout whose trees add 1 ps of distortion would fail ``make switch-dcd``. These runs judged lane run 9 and top run 19, not lane run 10 and top run 20, whose trees were rebuilt with the same structure; the distortion was not reduced at its cause in that rebuild.
+
 Lane run 9 and top run 16 (release 1.0)
 ---------------------------------------
 
