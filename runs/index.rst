@@ -522,3 +522,6 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
    * - top run 20: the same ``make signoff`` (``placement_repeat.rst``)
      - e967210, with the ``make signoff`` of f140b8d
      - SIGNOFF FAIL (26 passed; failed ``electrical``: 7 gate enables of the coder up to 333.2 ps at SS against 320 ps; ``clocks``: 9 clock pins of the coder at 70.4 ps at TT against 60 ps; open ``macros``): setup +30.7 ps at SS in ``short``, hold +9.5 ps at FF, drop 0.785%, 22,938 cells; final-targets 35 of 35, scan shift top 8 of 8, xcheck 16 of 16, switch-sim 6 of 6, clock-check 18 of 18 (510.7 ps, 57.8 ps); flat timing 117 passed, 9 failed (the same enables in every mode and corner, timing met); its placement, tree and global route again in a scratch folder gave the same databases
+   * - the whole ``make signoff THREADS=8 CORES=4-11 SIGNOFF_RECORD=1`` of lane run 10 and top run 20, with scratch builds and simulations beside it
+     - f140b8d
+     - 12 of 14 steps passed in 286 min, failed: signoff-hcmp flat-timing; scan shift flat 72 of 72 (3,090 s); peak 42.4 GB in use, 96 minutes in, with two lane routings and three simulations beside it

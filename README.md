@@ -34,7 +34,7 @@ The current layouts are lane run 10 and top run 20, the first built with the flo
 | Static IR drop | 3% per rail (2% lane, 1% top) | lane 1.36%, top 0.785% | lane run 10, top run 20 | met |
 | Slew and capacitance | the cells' limits, and the lanes' input limits at the top | lane none over; top 7 pins over at SS, worst 333.2 ps against 320 ps (`u_coder.inferred_gate_22_clone_32/ENA`) | lane run 10, top run 20 | not met |
 | DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes and LVS passed at both levels | lane run 10, top run 20 | met |
-| Scan shift simulation | every chain, both levels and flat | lane 8 of 8 (four chains of 996), top 8 of 8; flat 72 of 72 on top run 19, not yet read on top run 20 | lane run 10, top run 20; flat top run 19 | met |
+| Scan shift simulation | every chain, both levels and flat | lane 8 of 8 (four chains of 996), top 8 of 8, flat 72 of 72 | lane run 10, top run 20 | met |
 | Four-state simulation | no control output unknown after reset | 16 of 16 on the RTL and the final netlists | lane run 10, top run 20 | met |
 | Clock-switch simulation | no pulse under 500 ps, settled in 8 slow cycles, one source per line | shortest phase 484 ps at SS against 500 ps, short by 16 ps from the clock trees' duty-cycle distortion (17.5 ps at most, budget 40 ps), no pulse made by a switch, settled within 9.388 ns | `make switch-sim-timed` on lane run 9 and top run 19 (3bb0002) | not met |
 | Flat timing | both levels in one timer, each mode and corner, with the drain links | 117 passed, 9 failed: every timing item met (hold +8.6 ps at FF in `shift`, setup +18.8 ps at SS), and in each mode and corner the coder's gate enables over the slew limit (up to 15.0 ps over at FF) | lane run 10, top run 20 | not met |
@@ -46,7 +46,7 @@ Status
 
 * The top's `electrical` and `clocks` items fail on top run 20. The enable net of the coder's clock gate copies (`net9901`, 79 sinks, driven by a BUFx10) reads 333.2 ps at SS against 320 ps at its far end, and 9 clock pins behind the coder's gates read 70.4 ps at TT against 60 ps. Top run 19 had neither. A run of the top's later stages that splits every net of more than 64 sinks in the tree stage, as the lane does, is under way and not yet judged.
 * `hcmp:macros` is a fault of the tool (`tool:` row, tried again on top run 20 with signoff 1.6d), which compares bounding boxes and so counts each staging memory in its lane's notch as an overlap. `flow/place/check_overlap.tcl` on the notched outlines finds 0 overlaps.
-* Release 1.1 is not cut: the clean `make signoff` of a release commit, its hand-off and the release sign-off runs wait for a top that passes. The repeat of the top's detailed routing and later stages from top run 20's placement was not run (its placement, tree and global route databases repeated), and the flat scan shift simulation of top run 20 had not ended when this was written.
+* Release 1.1 is not cut: the clean `make signoff` of a release commit, its hand-off and the release sign-off runs wait for a top that passes. The repeat of the top's detailed routing and later stages from top run 20's placement was not run (its placement, tree and global route databases repeated), The top's fan-out run was stopped unjudged with this landing.
 * The clock switch makes no pulse, but the steady low phase of the lane multiplexers reads 484 ps at SS against 500 ps (lane run 9, top run 19), since the trees delay falling edges 15 to 17.5 ps more than rising ones, 10 to 11.5 ps of it in the top's four buffers before each lane's port. The trees were rebuilt for lane run 10 and top run 20 with the same structure, so the distortion was not reduced at its cause.
 * Thin margins: the top's hold is +9.5 ps at FF in sign-off and +8.6 ps flat in `shift` (top run 19: +9.2 ps and +5.2 ps). Lane setup rose from +2.6 ps (run 9) to +18.8 ps, top setup from +8.9 ps to +30.7 ps.
 * The ECO's hold sessions swap flavours only, so a path with no slower flavour left, or with less setup slack than the 40 ps guard, keeps what the earlier stages gave it.
@@ -57,7 +57,7 @@ Building
 --------
 
 `make` builds every stage of both levels from the committed files, the lane first, into `build/LEVEL/`. Each stage is redone only when the content of its inputs or settings changes, and at a fixed `THREADS` (8) every stage gives the same database from the same files (run record "Placement repeats").
-`SIGNOFF_CLEAN=1 make signoff` builds both levels from nothing and judges them. The lane's sign-off run and checks run beside the top's build, and the top's simulations and checks side by side once its sign-off run is done. The summary line counts the steps, gives the peak memory in use, and counts `signoff-hcmp` as failed unless the top gives SIGNOFF PASS. The sign-off runs take 6 jobs (`SIGNOFF_JOBS`), at which the top's peaked at 33.7 GB of 47 GB, so the run needs the machine to itself. `SIGNOFF_RECORD=1` renews the record of the main figures (`runs/signoff.csv`) after a change that moves them.
+`SIGNOFF_CLEAN=1 make signoff` builds both levels from nothing and judges them. The lane's sign-off run and checks run beside the top's build, and the top's simulations and checks side by side once its sign-off run is done. The summary line counts the steps, gives the peak memory in use, and counts `signoff-hcmp` as failed unless the top gives SIGNOFF PASS. The sign-off runs take 6 jobs (`SIGNOFF_JOBS`), at which the top's peaked at 33.7 GB of 47 GB, so the run needs the machine to itself. The `make signoff` of lane run 10 and top run 20 (builds from placement, with scratch builds and simulations beside it, so not an idle machine) gave `12 of 14 steps passed in 286 min, failed: signoff-hcmp flat-timing`, with 42.4 GB in use at its peak, 96 minutes in, beside two lane routings. `SIGNOFF_RECORD=1` renews the record of the main figures (`runs/signoff.csv`) after a change that moves them.
 
 Test command
 ------------
