@@ -160,4 +160,10 @@ Lane run 10 gives SIGNOFF PASS (28 passed, its figures written into the record),
 * ``electrical``: the enable net of the 33 copies of one clock gate (``net9901``, 79 sinks) is driven by one BUFx10 across about 75 um, and its far pins read up to 333.2 ps at SS against 320 ps (7 pins; 8 at FF). The ECO's SLVT swap of the driver could not mend it, and flat timing fails on the same pins in all nine sessions.
 * ``clocks``: 9 of 3,815 clock pins read 70.4 ps at TT against 60 ps (``u_coder.emit_left[8]_reg/CLK``).
 
-Every timing item passed (setup +30.7 ps at SS, hold +9.5 ps at FF). In top run 19 neither net was over its limit. The lane splits every net of more than 64 sinks in its tree stage and the top did not; a run of the top's later stages that does so was started and stopped unjudged with this landing.
+Every timing item passed (setup +30.7 ps at SS, hold +9.5 ps at FF). In top run 19 neither net was over its limit. The lane splits every net of more than 64 sinks in its tree stage and the top did not; a scratch run of the top's later stages from top run 20's placement that does so (``set_max_fanout 64`` before the tree stage's repair in ``flow/cts/top.tcl``, not committed) gave::
+
+   == eco hcmp: 0 slew and capacitance violations after routing
+   == eco hcmp: after the ECO: short, setup WNS 31.4 TNS 0.0, hold WNS 17.0 TNS 0.0 ps
+   == finish hcmp: final: short, setup WNS -2.5 TNS -2.5, hold WNS -24.3 TNS -956.9 ps
+
+The final report times both corners in one session, which has read hold misses that sign-off does not see before (top run 19 read -27.3 ps there and +9.2 ps in sign-off), but its setup figure is below the ECO's. Neither sign-off nor the clock slew check has judged that layout.

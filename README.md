@@ -44,9 +44,9 @@ Status
 
 `hcmp_lane` is signed off: SIGNOFF PASS with 28 checks on lane run 10, whose figures it wrote into the record (`runs/signoff.csv`). `hcmp` is not signed off. Top run 20 gives SIGNOFF FAIL on `electrical` and `clocks`, both in the coder's clock gates, with `macros` open as the tool's fault and every timing item passed. Every stage of both levels now gives the same database from the same files at 8 threads (run record "Placement repeats"). Open items:
 
-* The top's `electrical` and `clocks` items fail on top run 20. The enable net of the coder's clock gate copies (`net9901`, 79 sinks, driven by a BUFx10) reads 333.2 ps at SS against 320 ps at its far end, and 9 clock pins behind the coder's gates read 70.4 ps at TT against 60 ps. Top run 19 had neither. A run of the top's later stages that splits every net of more than 64 sinks in the tree stage, as the lane does, is under way and not yet judged.
+* The top's `electrical` and `clocks` items fail on top run 20. The enable net of the coder's clock gate copies (`net9901`, 79 sinks, driven by a BUFx10) reads 333.2 ps at SS against 320 ps at its far end, and 9 clock pins behind the coder's gates read 70.4 ps at TT against 60 ps. Top run 19 had neither. A scratch run of the top's later stages that splits every net of more than 64 sinks in the tree stage, as the lane does (a change to `flow/cts/top.tcl` that is not committed), ended with 0 slew and capacitance violations after routing and setup +31.4 ps, hold +17.0 ps at the flow's ECO, but its final report reads setup -2.5 ps in `short`; it was not judged by sign-off.
 * `hcmp:macros` is a fault of the tool (`tool:` row, tried again on top run 20 with signoff 1.6d), which compares bounding boxes and so counts each staging memory in its lane's notch as an overlap. `flow/place/check_overlap.tcl` on the notched outlines finds 0 overlaps.
-* Release 1.1 is not cut: the clean `make signoff` of a release commit, its hand-off and the release sign-off runs wait for a top that passes. The repeat of the top's detailed routing and later stages from top run 20's placement was not run (its placement, tree and global route databases repeated), The top's fan-out run was stopped unjudged with this landing.
+* Release 1.1 is not cut: the clean `make signoff` of a release commit, its hand-off and the release sign-off runs wait for a top that passes. The repeat of the top's detailed routing and later stages from top run 20's placement was not run (its placement, tree and global route databases repeated),
 * The clock switch makes no pulse, but the steady low phase of the lane multiplexers reads 484 ps at SS against 500 ps (lane run 9, top run 19), since the trees delay falling edges 15 to 17.5 ps more than rising ones, 10 to 11.5 ps of it in the top's four buffers before each lane's port. The trees were rebuilt for lane run 10 and top run 20 with the same structure, so the distortion was not reduced at its cause.
 * Thin margins: the top's hold is +9.5 ps at FF in sign-off and +8.6 ps flat in `shift` (top run 19: +9.2 ps and +5.2 ps). Lane setup rose from +2.6 ps (run 9) to +18.8 ps, top setup from +8.9 ps to +30.7 ps.
 * The ECO's hold sessions swap flavours only, so a path with no slower flavour left, or with less setup slack than the 40 ps guard, keeps what the earlier stages gave it.
