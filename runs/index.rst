@@ -525,3 +525,6 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
    * - the whole ``make signoff THREADS=8 CORES=4-11 SIGNOFF_RECORD=1`` of lane run 10 and top run 20, with scratch builds and simulations beside it
      - f140b8d
      - 12 of 14 steps passed in 286 min, failed: signoff-hcmp flat-timing; scan shift flat 72 of 72 (3,090 s); peak 42.4 GB in use, 96 minutes in, with two lane routings and three simulations beside it
+   * - the top's later stages from top run 20's placement with nets of more than 64 sinks split, then ``signoff run signoff/hcmp.toml -j 6``, in a scratch folder (``top_coder_gates.rst``)
+     - 2e8823e with ``set_max_fanout 64`` in ``flow/cts/top.tcl``
+     - SIGNOFF FAIL: ``electrical`` passed (19 of 19); ``clocks`` failed on 9 pins of ``u_coder.inferred_gate_28`` at 67.6 ps at TT, a gate 57.6 um from its flops; ``slack`` 72 of 72 (setup +31.4 ps at SS, hold +8.1 ps at FF); ``levels`` and ``record`` failed for want of the lane's sign-off run in that folder

@@ -134,16 +134,20 @@ foreach inst [$block getInsts] {
     }
   }
   # ICGx1 took 50 ps or more to drive its flops at the slow corner, and an LVT ICGx3 left three of
-  # them at 60.4 ps of clock slew at TT in top run 14.
-  $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [string map {ICGx1_ ICGx3_} [$master getName]] _ASAP7_75t_SL]]
+  # them at 60.4 ps of clock slew at TT in top run 14. An SLVT ICGx3 still read 59.0 ps at TT at 16
+  # flops spread over 26 um (a scratch run from top run 20's placement), so each gate is an SLVT
+  # ICGx4.
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [regsub {^ICGx[0-9]+_} [$master getName] ICGx4_] _ASAP7_75t_SL]]
   set master [$inst getMaster]
-  set groups [expr {int(ceil([llength $flops] / double($::env(GATE_FLOPS))))}]
-  if {$groups < 2} {
+  if {[llength $flops] == 0} {
     continue
   }
+  set groups [expr {max(1, int(ceil([llength $flops] / double($::env(GATE_FLOPS)))))}]
   set flops [lsort -integer -index 0 $flops]
   set size [expr {int(ceil([llength $flops] / double($groups)))}]
-  # The gate itself keeps the first group and moves among it.
+  # The gate itself keeps the first group and moves among it. A gate with one group moves among its
+  # flops too: in top run 20 the placer left u_coder.inferred_gate_28 57.6 um from its nine flops,
+  # whose clock pins read 70.4 ps of slew at TT against 60 ps.
   set members [lrange $flops 0 [expr {$size - 1}]]
   set xs [lmap member $members {lindex $member 0}]
   set ys [lmap member $members {lindex $member 1}]
@@ -547,7 +551,10 @@ set before [report_mode short "after the trees"]
 write_paths $reports/cts_short_before.rpt
 
 # Repair setup, then hold
+# As in the lane, nets of more than 64 sinks are split: in top run 20 the coder's clock gate
+# enable (79 sinks) read 333.2 ps at SS once routed, against a limit of 320 ps.
 set start [clock seconds]
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 200
 # A hold repair that runs out of buffers leaves its misses for the reports and sign-off to show.

@@ -1,0 +1,49 @@
+The coder's clock gates: a scratch run from top run 20's placement
+==================================================================
+
+Top run 20 failed sign-off on two items, both in the coder's clock gates ("Placement repeats"): ``electrical`` on the enable net of the copies of one gate (``net9901``, 79 sinks, 333.2 ps at SS against 320 ps) and ``clocks`` on 9 clock pins at 70.4 ps at TT against 60 ps. This record covers a scratch run of the top's later stages that splits the wide nets, its sign-off, the cause of the clock slew, and the change to the top's tree stage that both lead to.
+
+The scratch run
+---------------
+
+The top's stages after placement, from top run 20's placement (``5_place.odb`` ``0844f599``) on lane run 10's views as ``flow/views/write.tcl`` now writes them (sorted), with ``set_max_fanout 64`` before the tree stage's repair in ``flow/cts/top.tcl``, as in the lane: ``make LEVEL=hcmp THREADS=8 finish`` in a scratch folder, then ``signoff run signoff/hcmp.toml -j 6`` on its layout, with no other run beside the sign-off run (3,186 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Scratch run
+     - Top run 20
+   * - ``electrical``
+     - passed, 19 of 19 (the flow's ECO: 0 slew and capacitance violations after routing)
+     - failed, 7 pins at SS up to 333.2 ps
+   * - ``clocks``
+     - failed, 18 of 21: 9 of 3,815 clock pins at 67.6 ps at TT (``u_coder.emit_left[8]_reg/CLK``)
+     - failed, the same 9 pins at 70.4 ps
+   * - ``slack``
+     - passed, 72 of 72: setup +31.4 ps at SS, hold +8.1 ps at FF
+     - passed: setup +30.7 ps, hold +9.5 ps
+   * - ``macros``
+     - open, the tool's fault (``tool:`` row)
+     - the same
+   * - ``levels``, ``record``
+     - failed, since the scratch folder held no sign-off run of the lane and the record holds top run 20's figures (the power figure of 47.9 mW leaves out the lanes' 501.1 mW for that reason)
+     - passed
+
+The flow's final report had read setup -2.5 ps in ``short`` on this layout, on a path from ``u_lane1/st_ready`` to ``u_seq.state[2]_reg``. That report times both corners in one session, and its capture clock, the generated ``clk_tdc``, carries latency from the fast corner there; sign-off, one corner at a time, reads +31.4 ps, as the ECO did.
+
+The clock slew
+--------------
+
+The 9 pins are every flop of one gate, ``u_coder.inferred_gate_28`` (an SLVT ICGx3, 9 sinks, 17 fF). Read in OpenSTA at TT on the scratch layout with sign-off's parasitics, the gate's own output has 46.2 ps of slew and its flops 65.3 to 67.6 ps. The tree stage moves a gate among its flops only when it splits the gate into copies, which it does above 16 flops (``GATE_FLOPS``). This gate has 9, so it stayed where the placer put it, 57.6 um from the middle of its flops, whose own spread is 7.6 um. Every other gate of the top stands 3.5 um or less from the middle of its flops. The next worst pins, 55.8 to 59.0 ps, are those of ``u_coder.inferred_gate_20_clone_1`` (16 flops over 27.9 um).
+
+The change
+----------
+
+``flow/cts/top.tcl`` (commit of this record) now:
+
+* splits every net of more than 64 sinks before the tree stage's repair (``set_max_fanout 64``), as the scratch run did;
+* moves every gate among its flops, also one that keeps a single group;
+* makes each gate an SLVT ICGx4 in place of an SLVT ICGx3, for the 1 ps left at 16 flops.
+
+The layout that this change gives is top run 21. It is built from top run 20's placement, since the change is in the tree stage alone, and it has not been judged by sign-off when this record was written.
