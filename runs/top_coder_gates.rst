@@ -47,3 +47,31 @@ The change
 * makes each gate an SLVT ICGx4 in place of an SLVT ICGx3, for the 1 ps left at 16 flops.
 
 The layout that this change gives is top run 21. It is built from top run 20's placement, since the change is in the tree stage alone, and it has not been judged by sign-off when this record was written.
+
+Top run 21
+----------
+
+Top run 21 is the flow of commit 1f62110, built by ``make LEVEL=hcmp THREADS=8 finish`` from top run 20's placement on lane run 10's sorted views, in a scratch folder, and at the same time in a second scratch folder on other cores (``CORES=0-7`` and ``CORES=8-14``). Both gave the same files at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Both builds
+   * - ``6_1_cts.odb``, ``6_2_groute.odb``, ``6_3_route.odb``, ``6_4_eco.odb``
+     - ``48c771db``, ``e6012389``, ``2d05e529``, ``1cdd162a``
+   * - ``6_final.odb``, ``6_final.def``, ``6_final.v``
+     - ``f0bc8454``, ``256545dc``, ``c022afcc``
+   * - ``6_final.gds``, time stamps left out (``scripts/digest/gds_digest.py``)
+     - ``dfe09eae025963573f4ae40a546dbb19``
+
+It was judged by ``signoff run signoff/hcmp.toml -j 6`` in the checkout, where lane run 10 and its sign-off run stand, with no other run beside it. The verdict is SIGNOFF FAIL, and top run 21 does not replace top run 20 in the README:
+
+* ``slack``: setup -9.4 ps at SS in ``short`` (``pix_bin[427]`` into ``u_lane6/pix_bin[43]``), 243 of 9,223 endpoints missing, 947.1 ps in all. Every other timing item passed.
+* ``electrical``: 10 pins over at FF, worst 330.7 ps against 320 ps, all on one coder net (``net9992``, 42 sinks behind a BUFx8), which the split at 64 sinks does not reach.
+
+``clocks`` passed (21 of 21): moving ``u_coder.inferred_gate_28`` among its flops mended the clock slew. Read in OpenSTA at TT with sign-off's parasitics, no flop's clock pin of top run 21 is over 50 ps (67.6 ps in the scratch run). The items passed as well: lock, size, structure, design, equiv, placement, grid, bench, parasitics, crossings, corners, routing, power, lvs, ir, coverage, exceptions, constrained, sdc, rtl and gatesim; ``macros`` stayed open on the tool's row. When this record was written, the run's ``drc`` and ``mutants`` items had not ended, and its figures were not written into the record (``runs/signoff.csv`` keeps top run 20's). The project's checks (clock-check, flat timing, final-targets, xcheck, the untimed switch simulation and the top's scan shift) were started after it and are not recorded here.
+
+The setup misses are all pixel inputs. Counting the buffers between each of the 640 pixel pins of the lanes and its port, top run 20 and the scratch run above have 1,150 and no hold cell among them, and top run 21 has 1,473, 321 of them HB4xp67 hold cells of about 108 ps at SS. The flow's hold session at global route put them in: the setup slack at FF fell from 183.3 ps to 140.2 ps in it (160.0 ps unchanged in the scratch run), and the last global route read setup -131.4 ps with 17.7 ns in all, against -90.8 ps and 0.4 ns in the scratch run. The pixel inputs' budget counts from the mean clock arrival of the top's flops (``at_mean_arrival`` in the functional constraints), which the tree stage now gives 1.7 ps sooner at SS (439.4 ps against 441.1 ps), having moved and resized the gates. The pixel inputs' hold sits within a few ps of the repair's margin, so that shift was enough to tip 321 of them into the repair, whose smallest cell costs them more setup than they have. This is the reading of the counts above, not a tested cause.
+
+The next run has to hold the pixel inputs clear of that repair (a hold cell finer than HB4xp67, or a margin that does not turn on a ps of mean arrival) and split the coder's enable nets by their spread rather than their count.

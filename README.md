@@ -44,7 +44,7 @@ Status
 
 `hcmp_lane` is signed off: SIGNOFF PASS with 28 checks on lane run 10, whose figures it wrote into the record (`runs/signoff.csv`). `hcmp` is not signed off. Top run 20 gives SIGNOFF FAIL on `electrical` and `clocks`, both in the coder's clock gates, with `macros` open as the tool's fault and every timing item passed. Every stage of both levels now gives the same database from the same files at 8 threads (run record "Placement repeats"). Open items:
 
-* The top's `electrical` and `clocks` items fail on top run 20, both in the coder's clock gates (run record "The coder's clock gates"). A scratch run of the top's later stages that splits every net of more than 64 sinks passed `electrical` in sign-off (setup +31.4 ps, hold +8.1 ps), but still failed `clocks`: 9 pins at 67.6 ps at TT against 60 ps, all behind one gate (`u_coder.inferred_gate_28`) that the tree stage had left 57.6 um from its flops. The tree stage now splits those nets, moves every gate among its flops and makes each gate an SLVT ICGx4 (`flow/cts/top.tcl`); top run 21, built with it, has not been judged by sign-off.
+* The top's `electrical` and `clocks` items fail on top run 20, both in the coder's clock gates (run record "The coder's clock gates"). The tree stage now splits nets of more than 64 sinks, moves every gate among its flops and makes each gate an SLVT ICGx4 (`flow/cts/top.tcl`). Top run 21, built with it twice with the same files at every stage, passes `clocks` (no flop clock pin over 50 ps at TT, against 70.4 ps) but gives SIGNOFF FAIL on `slack` (setup -9.4 ps at SS on 243 pixel inputs, on which the hold session at global route put 321 hold cells, probably because the top's mean clock arrival, from which their budget counts, moved 1.7 ps) and on `electrical` (another coder enable net of 42 sinks, 330.7 ps at FF against 320 ps). It does not replace top run 20.
 * `hcmp:macros` is a fault of the tool (`tool:` row, tried again on top run 20 with signoff 1.6d), which compares bounding boxes and so counts each staging memory in its lane's notch as an overlap. `flow/place/check_overlap.tcl` on the notched outlines finds 0 overlaps.
 * Release 1.1 is not cut: the clean `make signoff` of a release commit, its hand-off and the release sign-off runs wait for a top that passes. The repeat of the top's detailed routing and later stages from top run 20's placement was not run (its placement, tree and global route databases repeated),
 * The clock switch makes no pulse, but the steady low phase of the lane multiplexers reads 484 ps at SS against 500 ps (lane run 9, top run 19), since the trees delay falling edges 15 to 17.5 ps more than rising ones, 10 to 11.5 ps of it in the top's four buffers before each lane's port. The trees were rebuilt for lane run 10 and top run 20 with the same structure, so the distortion was not reduced at its cause.
