@@ -530,4 +530,4 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
      - SIGNOFF FAIL: ``electrical`` passed (19 of 19); ``clocks`` failed on 9 pins of ``u_coder.inferred_gate_28`` at 67.6 ps at TT, a gate 57.6 um from its flops; ``slack`` 72 of 72 (setup +31.4 ps at SS, hold +8.1 ps at FF); ``levels`` and ``record`` failed for want of the lane's sign-off run in that folder
    * - top run 21: ``make LEVEL=hcmp THREADS=8 finish`` from top run 20's placement in two scratch folders side by side, then ``signoff run signoff/hcmp.toml -j 6`` in the checkout (``top_coder_gates.rst``)
      - 1f62110
-     - both builds the same at every stage (final odb ``f0bc8454``, DEF ``256545dc``, netlist ``c022afcc``, GDS ``dfe09eae`` without time stamps); SIGNOFF FAIL: ``slack`` setup -9.4 ps at SS on 243 pixel inputs (321 hold cells from the global route's hold session), ``electrical`` 10 pins of one 42-sink coder net at 330.7 ps at FF; ``clocks`` passed (no flop clock pin over 50 ps at TT); ``drc`` and ``mutants`` not ended when recorded
+     - both builds the same at every stage (final odb ``f0bc8454``, DEF ``256545dc``, netlist ``c022afcc``, GDS ``dfe09eae`` without time stamps); SIGNOFF FAIL: ``slack`` setup -9.4 ps at SS on 243 pixel inputs (321 hold cells from the global route's hold session), ``electrical`` 10 pins of one 42-sink coder net at 330.7 ps at FF; ``clocks`` passed (no flop clock pin over 50 ps at TT); 26 passed in all, hold +8.5 ps at FF, open ``macros``

@@ -70,7 +70,7 @@ It was judged by ``signoff run signoff/hcmp.toml -j 6`` in the checkout, where l
 * ``slack``: setup -9.4 ps at SS in ``short`` (``pix_bin[427]`` into ``u_lane6/pix_bin[43]``), 243 of 9,223 endpoints missing, 947.1 ps in all. Every other timing item passed.
 * ``electrical``: 10 pins over at FF, worst 330.7 ps against 320 ps, all on one coder net (``net9992``, 42 sinks behind a BUFx8), which the split at 64 sinks does not reach.
 
-``clocks`` passed (21 of 21): moving ``u_coder.inferred_gate_28`` among its flops mended the clock slew. Read in OpenSTA at TT with sign-off's parasitics, no flop's clock pin of top run 21 is over 50 ps (67.6 ps in the scratch run). The items passed as well: lock, size, structure, design, equiv, placement, grid, bench, parasitics, crossings, corners, routing, power, lvs, ir, coverage, exceptions, constrained, sdc, rtl and gatesim; ``macros`` stayed open on the tool's row. When this record was written, the run's ``drc`` and ``mutants`` items had not ended, and its figures were not written into the record (``runs/signoff.csv`` keeps top run 20's). The project's checks (clock-check, flat timing, final-targets, xcheck, the untimed switch simulation and the top's scan shift) were started after it and are not recorded here.
+``clocks`` passed (21 of 21): moving ``u_coder.inferred_gate_28`` among its flops mended the clock slew. Read in OpenSTA at TT with sign-off's parasitics, no flop's clock pin of top run 21 is over 50 ps (67.6 ps in the scratch run). The items passed as well: lock, size, structure, design, equiv, placement, grid, bench, parasitics, crossings, corners, routing, power, lvs, ir, coverage, exceptions, constrained, sdc, rtl and gatesim; ``macros`` stayed open on the tool's row. So did ``mutants``, ``drc``, ``levels`` and ``goals`` once the run ended (2,491 s): 26 passed; failed ``slack`` and ``electrical``; open ``macros``; hold +8.5 ps at FF. The run wrote its figures into ``runs/signoff.csv``, and that file was restored to top run 20's rows, since top run 21 does not replace it. The project's checks (clock-check, flat timing, final-targets, xcheck, the untimed switch simulation and the top's scan shift) were started after it and are not recorded here.
 
 The setup misses are all pixel inputs. Counting the buffers between each of the 640 pixel pins of the lanes and its port, top run 20 and the scratch run above have 1,150 and no hold cell among them, and top run 21 has 1,473, 321 of them HB4xp67 hold cells of about 108 ps at SS. The flow's hold session at global route put them in: the setup slack at FF fell from 183.3 ps to 140.2 ps in it (160.0 ps unchanged in the scratch run), and the last global route read setup -131.4 ps with 17.7 ns in all, against -90.8 ps and 0.4 ns in the scratch run. The pixel inputs' budget counts from the mean clock arrival of the top's flops (``at_mean_arrival`` in the functional constraints), which the tree stage now gives 1.7 ps sooner at SS (439.4 ps against 441.1 ps), having moved and resized the gates. The pixel inputs' hold sits within a few ps of the repair's margin, so that shift was enough to tip 321 of them into the repair, whose smallest cell costs them more setup than they have. This is the reading of the counts above, not a tested cause.
 
