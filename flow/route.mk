@@ -79,7 +79,7 @@ CTS_SCRIPT := $(CTS_SCRIPT_$(LEVEL))
 CTS_LEVEL_SETTINGS_hcmp = $(TRUNK_BUFFER) $(TRUNK_Y) $(DELAY_BUFFER) $(MATCH_TOLERANCE) $(MATCH_OFFSET) $(GATE_FLOPS) $(MAIN_CORNERS) $(HOLD_CORNERS)
 CTS_SETTINGS = $(LEVEL) $(CTS_LEVEL_SETTINGS_$(LEVEL)) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) \
   $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_MODES) $(THREADS) $(shell openroad -version)
-CTS_INPUTS = $(BUILD)/5_place.odb flow/route.mk $(LEVEL_SETTINGS) flow/cts/$(CTS_SCRIPT).tcl flow/cts/tree.tcl flow/cts/corners.tcl \
+CTS_INPUTS = $(BUILD)/5_place.odb flow/route.mk $(LEVEL_SETTINGS) flow/cts/$(CTS_SCRIPT).tcl flow/cts/start.tcl flow/cts/tree.tcl flow/cts/corners.tcl \
   flow/cts/hold.tcl flow/route/session.tcl flow/floorplan/query.tcl $(CTS_AFTER) $(FLOW_LIBS) \
   $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(LANE_LATENCY_FILE) $(wildcard constraints/$(LEVEL)/*.sdc)
 GROUTE_SETTINGS = $(LEVEL) $(ROUTE_LAYER_ADJUSTMENT) $(GROUTE_ALLOW_CONGESTION) $(GROUTE_REPAIR) $(GROUTE_HOLD_MODES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_MODES) $(THREADS) $(shell openroad -version)

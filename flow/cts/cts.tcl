@@ -1,21 +1,6 @@
 # Clock trees
 
-set level $::env(LEVEL)
-set build $::env(BUILD)
-set reports $build/reports
-file mkdir $reports
-puts "== cts $level: reading $build/5_place.odb"
-read_db $build/5_place.odb
-source flow/cts/corners.tcl
-source flow/floorplan/query.tcl
-source flow/cts/tree.tcl
-set block [ord::get_db_block]
-
-# Read the main mode before the tree
-set ::clock_tree_built 0
-source constraints/$level/short.sdc
-read_wire_models
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
+source flow/cts/start.tcl
 
 # Repair the test controls and ties, and take the memories off the clock nets
 set memory_pins [prepare_clock_nets $block]

@@ -1,22 +1,7 @@
 # Top clock trees
 
-set level $::env(LEVEL)
-set build $::env(BUILD)
-set reports $build/reports
-file mkdir $reports
-puts "== cts $level: reading $build/5_place.odb"
-read_db $build/5_place.odb
-source flow/cts/corners.tcl
-source flow/floorplan/query.tcl
-source flow/cts/tree.tcl
-set block [ord::get_db_block]
 set ::env(STAGE) cts
-
-# Read the main mode before the trees
-set ::clock_tree_built 0
-source constraints/$level/short.sdc
-read_wire_models
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
+source flow/cts/start.tcl
 
 proc trunk_buffer {name input x} {
   return [clock_buffer $::env(TRUNK_BUFFER) $name $input [ord::microns_to_dbu $x] [ord::microns_to_dbu $::env(TRUNK_Y)]]
@@ -556,6 +541,76 @@ write_paths $reports/cts_short_before.rpt
 set start [clock seconds]
 set_max_fanout 64 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
+
+# Split nets whose sinks spread along the strip
+# Top run 21 read 330.7 ps at FF on a coder net of 42 sinks spread over 62 um (net9992): its wire
+# gave about 105 ps of delay and most of the slew, which the placement estimate put at 156 ps at
+# SS against 310.5 ps extracted, so no repair saw it. The next worst nets were of the same kind,
+# 50 and 37 sinks over 80 and 67 um (286.1 and 249.9 ps at FF). Splitting every net at 32 sinks
+# instead (a scratch run) added buffers across the south strip, and its last global route read
+# setup -243.5 ps at SS with 9 pins over the slew limit. Here a signal net of 32 to 64 sinks
+# whose sinks span SPREAD_SPAN um or more (width plus height) gives its farther half, by distance
+# from the driver, to a new buffer at their centre, which the repairs below then size.
+proc split_spread_nets {block min_span} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 32 || [llength $sinks] > 64 ||
+        [string match TIE* [[[$driver getInst] getMaster] getName]] || [sta::is_clock [get_pins [pin_name $driver]]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span < $min_span} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set ranked {}
+    foreach iterm $sinks x $xs y $ys {
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] [pin_name $iterm] $x $y]
+    }
+    set far [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {([llength $ranked] + 1) / 2 - 1}]]
+    set cx 0
+    set cy 0
+    set loads {}
+    foreach entry $far {
+      lappend loads [lindex $entry 1]
+      set cx [expr {$cx + [lindex $entry 2]}]
+      set cy [expr {$cy + [lindex $entry 3]}]
+    }
+    set cx [expr {$cx / [llength $far]}]
+    set cy [expr {$cy / [llength $far]}]
+    insert_buffer -buffer_cell $::env(SPREAD_BUFFER) -net [$net getName] -load_pins $loads \
+      -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] -buffer_name spread_$split
+    puts [format "== cts %s: %s, %d sinks over %.1f um, gives %d to spread_%d" \
+      $::env(LEVEL) [$net getName] [llength $sinks] $span [llength $loads] $split]
+    incr split
+  }
+  return $split
+}
+set split [split_spread_nets $block $::env(SPREAD_SPAN)]
+if {$split} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 200
 # A hold repair that runs out of buffers leaves its misses for the reports and sign-off to show.
 # With the slow corner alone, hold is left to the hold sessions at the fast corner.

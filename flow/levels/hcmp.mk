@@ -29,6 +29,12 @@ MATCH_TOLERANCE_hcmp := 15
 MATCH_OFFSET_hcmp := 25
 # A top clock gate with more flops than this is copied, one copy for each group of flops.
 GATE_FLOPS_hcmp := 16
+# Nets of 32 to 64 sinks spread over this many um or more give their farther half to a buffer
+# (see flow/cts/top.tcl).
+SPREAD_SPAN_hcmp := 50
+SPREAD_BUFFER_hcmp := BUFx4_ASAP7_75t_L
+export SPREAD_SPAN = $(SPREAD_SPAN_$(LEVEL))
+export SPREAD_BUFFER = $(SPREAD_BUFFER_$(LEVEL))
 
 # Repair margins, in ps
 # Every direct scan connection (clock to QN of 32 ps at FF) misses a 15 ps hold margin as soon as its
@@ -39,6 +45,16 @@ SETUP_MARGIN_hcmp := 20
 HOLD_MARGIN_hcmp := 15
 HOLD_BUFFER_PERCENT_hcmp := 20
 HOLD_MODES_hcmp := short shift
+# The pixel inputs are held at global route by stepping the cell that drives each one's port
+# buffer (see flow/cts/hold.tcl), an SLVT BUFx4 hold cell where the tree stage's hold session put
+# one. Into the port buffer's input, about 1 fF, HB1xp67 to HB4xp67 RVT take about 16, 24, 31 and
+# 40 ps at FF and 30, 44, 59 and 80 ps at SS, against about 99 ps of setup slack that these inputs
+# had at SS in top run 21 without the HB4xp67 hold cells (about 108 ps each at SS, added in front
+# of the lane pin) that its repair gave them.
+HOLD_SLOW_INPUTS_hcmp := pix_valid* pix_bin*
+HOLD_SLOW_CELLS_hcmp := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_SLOW_INPUTS = $(HOLD_SLOW_INPUTS_$(LEVEL))
+export HOLD_SLOW_CELLS = $(HOLD_SLOW_CELLS_$(LEVEL))
 
 # Corners of each session
 # The top's TDC clock is generated inside it, behind its switch, and with both corners loaded its
