@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Up to placement, slack is at the slow corner with ideal clocks and parasitics estimated from placement, in the ``short`` and ``long`` modes. Routed rows give the sign-off's figures over all corners.
 
-The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` and ``hcmp_route_small.png`` come from top run 20, ``hcmp_lane_place.png`` and ``hcmp_lane_route.png`` from lane run 10, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
+The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` and ``hcmp_route_small.png`` come from top run 22, ``hcmp_lane_place.png`` and ``hcmp_lane_route.png`` from lane run 10, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
 
 .. list-table::
    :header-rows: 1
@@ -531,3 +531,15 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
    * - top run 21: ``make LEVEL=hcmp THREADS=8 finish`` from top run 20's placement in two scratch folders side by side, then ``signoff run signoff/hcmp.toml -j 6`` in the checkout (``top_coder_gates.rst``)
      - 1f62110
      - both builds the same at every stage (final odb ``f0bc8454``, DEF ``256545dc``, netlist ``c022afcc``, GDS ``dfe09eae`` without time stamps); SIGNOFF FAIL: ``slack`` setup -9.4 ps at SS on 243 pixel inputs (321 hold cells from the global route's hold session), ``electrical`` 10 pins of one 42-sink coder net at 330.7 ps at FF; ``clocks`` passed (no flop clock pin over 50 ps at TT); 26 passed in all, hold +8.5 ps at FF, open ``macros``
+   * - scratch runs of the top's tree and global route stages from top run 20's placement, stopped at global route (``top_pixel_hold.rst``)
+     - 1f62110 with ``set_max_fanout 32``, then with the port buffers stepped for hold
+     - split at 32 sinks: last global route -243.5 ps at SS (TNS -37.8 ns), 9 pins over the slew limit; port buffers stepped: 164 lane pins rebuffered for their 60 ps transition limit, pixel inputs -57.0 ps on the last route; both dropped
+   * - top run 22: ``make LEVEL=hcmp THREADS=8 finish`` in the checkout (``CORES=7-14``), then ``signoff run signoff/hcmp.toml -j 6 --record`` (``top_pixel_hold.rst``)
+     - 7e1e3c2
+     - SIGNOFF OPEN, 28 passed, open ``macros`` alone: setup +16.1 ps at SS in ``short``, +158.0 ps in ``long``, hold +8.5 ps at FF, no pin over a slew or capacitance limit, clock slew 44.7 ps at TT, drop 0.785%, 22,895 cells, SLVT 12.6%, utilization 52.9%; final-targets 35 of 35, clock-check 18 of 18 (508.5 ps, 56.6 ps), flat timing 126 of 126 (setup +14.9 ps, hold +8.5 ps), xcheck 16 of 16, switch-sim 6 of 6, scan shift top 8 of 8; placement ``0844f599`` again, final odb ``577ac3cb``, DEF ``3f5d8f02``, netlist ``23074d8c``
+   * - top run 22's second build in a scratch folder (``CORES=0-6``), from placement on the lane views as the committed writer gives them (``top_pixel_hold.rst``)
+     - 7e1e3c2
+     - placement, tree and global route the same as the first build's (``0844f599``, ``ebbecf99``, ``721cfd19``); later stages in the run record
+   * - the lane's later stages from lane run 10's placement with the flow of 7e1e3c2, in a scratch folder (``top_pixel_hold.rst``)
+     - 7e1e3c2
+     - every database, the DEF, the netlist and the abstract the same as lane run 10's (final odb ``9c02d279``); the timing views the same but for the order of the clock tree path groups against the copies that top runs 21 and 22 read

@@ -1,18 +1,18 @@
 name,figure,value
 hcmp,bench_events_per_pixel_cycle,0.999
-hcmp,cell_area_um2,3272.52
+hcmp,cell_area_um2,3270.72
 hcmp,core_area_um2,103016
 hcmp,die_area_um2,104261
 hcmp,excepted_endpoints,1064
 hcmp,exceptions,25
-hcmp,hold_slack_ns,0.009509
+hcmp,hold_slack_ns,0.008472
 hcmp,max_delays_ns,1
 hcmp,period_ns,1
-hcmp,power_mw,549.101
-hcmp,setup_slack_ns,0.030709
+hcmp,power_mw,549.089
+hcmp,setup_slack_ns,0.016094
 hcmp,synth_cells,16103
 hcmp,timed_endpoints,28224
-hcmp,wire_length_um,271803
+hcmp,wire_length_um,273159
 hcmp_lane,bench_events_per_pixel_cycle,0.999
 hcmp_lane,cell_area_um2,3829.95
 hcmp_lane,core_area_um2,11535.5

@@ -54,3 +54,55 @@ Top run 22 is built by ``make LEVEL=hcmp THREADS=8 finish`` in the checkout (``C
      - 1,473, 321 of them HB4xp67
 
 The worst paths on the last route are the coder's (``u_coder.word_exponent[2]_reg``, -96.3 ps, and the clock gate enables from ``u_queue.u_write_reset``), which the ECO's SLVT swaps mended in top runs 20 and 21. In top run 21 the pixel inputs gained about 52 ps from this estimate to sign-off.
+
+Top run 22 routed and signed off
+--------------------------------
+
+Detailed routing ended with 0 markers. The ECO read setup -115.0 ps at SS on the routed database (TNS -3.8 ns), swapped 1,017 cells of 243 failing endpoints to SLVT in two rounds (setup +16.1 ps), found no pin over the slew or capacitance limit, and slowed 4 cells to RVT for hold at FF (hold +8.5 ps at FF in each mode). Its databases: ``6_3_route.odb`` ``0ff7d982``, ``6_4_eco.odb`` ``9e81faff``, ``6_final.odb`` ``577ac3cb``, ``6_final.def`` ``3f5d8f02``, ``6_final.v`` ``23074d8c``.
+
+``signoff run signoff/hcmp.toml -j 6 --record`` in the checkout, beside the second build's tree and global route stages and detailed routing (3,016 s): **SIGNOFF OPEN, 28 passed, open ``macros`` alone** (the tool's fault, ``tool:`` row), the verdict that the top's plan asks for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Top run 22
+     - Top run 21
+     - Top run 20
+   * - ``slack``
+     - passed, 72 of 72: setup +16.1 ps at SS in ``short`` (``pix_bin[204]`` into ``u_lane3/pix_bin[12]``), +158.0 ps in ``long``; hold +8.5 ps at FF (``u_coder.word[45]_reg/SI``); pixel inputs' hold at FF at least +19.7 ps
+     - failed, setup -9.4 ps on 243 pixel inputs
+     - passed, setup +30.7 ps, hold +9.5 ps
+   * - ``electrical``
+     - passed, 19 of 19: no pin over its limit; worst lane input slew 173.4 ps at SS against 200 ps (``u_lane4/ctl_seed[7]``)
+     - failed, 10 pins of ``net9992`` at 330.7 ps at FF
+     - failed, 7 pins at 333.2 ps at SS
+   * - ``clocks``
+     - passed, 21 of 21: clock slew 44.7 ps at TT (``u_coder.next_plane[27]_reg/CLK``), latency 505.4 ps, skew 74.6 ps
+     - passed
+     - failed, 70.4 ps at TT
+   * - ``ir``
+     - passed, 0.785% on VDD
+     - passed
+     - passed, 0.785%
+   * - ``drc``, ``lvs``
+     - passed: 0 outside the 17 stock classes (119,365 markers in them, on 213 of 1,064 windows), LVS 7 of 7
+     - passed
+     - passed
+   * - ``coverage``, ``mutants``
+     - lines 99.6%, branches 99.3%; 29 of 30 and 20 of 20
+     - passed
+     - the same figures
+
+The top's setup margin fell from +30.7 ps (top run 20) to +16.1 ps. Every endpoint under +20 ps is a pixel input into lane 3: these paths now carry the stepped hold cells at SS, which top run 20 did without, since its hold at global route had stood just above the margin (record "The coder's clock gates"). The hold margin moved from +9.5 ps to +8.5 ps on a scan path inside the coder, which the ECO's hold sessions keep at 8 ps or more.
+
+The project's checks ran after it, side by side, on the same layouts with lane run 10: ``make LEVEL=hcmp final-targets`` 35 of 35 (22,895 cells, SLVT 12.6% of the top's own cells and 12.3% with its lanes, utilization 52.9%), ``make LEVEL=hcmp clock-check`` 18 of 18 (insertion 508.5 ps and skew 56.6 ps at SS in ``short``), ``make flat-timing`` 126 of 126 (setup +14.9 ps at SS in ``short`` on the same pixel input, hold +8.5 ps at FF), ``make xcheck`` 16 of 16, the untimed ``make switch-sim`` 6 of 6 (163,110 phases, shortest 500 ps, 24 switches) and ``make LEVEL=hcmp scan-sim`` 8 of 8. The flat scan shift simulation and the timed switch simulation were not run on top run 22. Excerpts of the sign-off's reports are in ``top_run22_reports.txt``.
+
+The record of the main figures (``runs/signoff.csv``) now holds top run 22's: cell area 3,270.7 um2, wire 273,159 um, power 549.1 mW, setup +16.1 ps, hold +8.5 ps.
+
+The lane's later stages again, and the order of its views
+---------------------------------------------------------
+
+The change to ``flow/route.mk`` and ``flow/cts/hold.tcl`` is hashed by the lane's later stages too, so they were built again from lane run 10's placement (``make LEVEL=hcmp_lane THREADS=8 finish lane-final-views`` in a scratch folder, ``CORES=0-6``, beside the top's builds). Every database, the DEF, the netlist and the abstract equal lane run 10's: ``6_1_cts.odb`` ``eaeff1f6``, ``6_2_groute.odb`` ``c35cea29``, ``6_3_route.odb`` and ``6_4_eco.odb`` ``4d6d9cdd``, ``6_final.odb`` ``9c02d279``, ``6_final.def`` ``8ca839a7``, ``6_final.v`` ``fa83f9ea``, ``hcmp_lane.lef`` ``df7fb3e5``. The lane needs no new sign-off run: its layout is lane run 10's.
+
+The timing views did not equal the copies in the checkout's build folder, on which top runs 21 and 22 were built (``hcmp_lane_SS.lib`` ``c4bd92fa`` written now, against ``3849fe23``): the two clock tree path groups of each clock pin stand in the other order, and nothing else differs. ``flow/views/write.tcl`` sorts each pin's groups by their text, which puts ``max_clock_tree_path`` first; the copies in the checkout had the minimum first, so they were not written by the committed writer. A clean build writes ``c4bd92fa``. The second build of top run 22 was therefore started again from placement on the views written now: its placement, tree and global route equal the first build's (``0844f599``, ``ebbecf99``, ``721cfd19``), so the order of the groups does not reach the top's layout up to there.

@@ -10,48 +10,47 @@ It is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as eight
 Targets
 -------
 
-The current layouts are lane run 10 and top run 20, the first built with the flow's own mirroring step (run record "Placement repeats"), on the flow of commit e967210 and judged by the `make signoff` of commit f140b8d in the checkout. Rows that name run 9 or 19 come from the layouts before them. The untimed clock-switch simulation passed 6 of 6 on top run 20 (shortest phase 500 ps).
+The current layouts are lane run 10 (flow of commit e967210, judged by the `make signoff` of commit f140b8d) and top run 22 (flow of commit 7e1e3c2, judged by `signoff run` in the checkout; run record "The pixel inputs' hold and the spread coder nets"). The lane's layout was built again with the flow of 7e1e3c2 and came out the same file for file. The untimed clock-switch simulation passed 6 of 6 on top run 22 (shortest phase 500 ps). Report excerpts of top run 22 (worst paths, congestion, drop, skew) are in `runs/top_run22_reports.txt`. Rows that name run 9 or 19 come from earlier layouts.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Clock, slow corner, lane | 1.0 GHz (`short`), 625 MHz (`long`) | sign-off setup +18.8 ps (`short`), +271.1 ps (`long`), hold +10.9 ps (FF, `shift`) | lane run 10 | met |
-| Clock, slow corner, top | 1.0 GHz (`short`), 625 MHz (`long`) | sign-off setup +30.7 ps (`short`), +115.6 ps (`long`), hold +9.5 ps at FF, `slack` 72 of 72 | top run 20 | met |
+| Clock, slow corner, top | 1.0 GHz (`short`), 625 MHz (`long`) | sign-off setup +16.1 ps (`short`), +158.0 ps (`long`), hold +8.5 ps at FF, `slack` 72 of 72 | top run 22 | met |
 | Lane cells | about 24,000 (limit 48,000) | 23,172 synthesized, 26,198 placed and routed | lane run 10 | met |
-| Top cells | about 17,000 (limit 34,000) | 16,103 synthesized, 22,938 placed and routed | top run 20 | met |
-| Memories | 72 | 64 banks and 8 staging memories | top run 20 | met |
+| Top cells | about 17,000 (limit 34,000) | 16,103 synthesized, 22,895 placed and routed | top run 22 | met |
+| Memories | 72 | 64 banks and 8 staging memories | top run 22 | met |
 | `PIXELS` | 6 to 8, planned 8 | 8 | RTL freeze (3b198ab) | met |
 | Sustained event rate | at least 0.99 events per pixel cycle | 0.999 (`test=workload`) | sign-off of lane run 10 | met |
-| Coverage | 90% of lines and branches | lane 99.4% and 99.2%, top 99.6% and 99.3% | sign-off of lane run 10 and top run 20 | met |
-| Mutants | 26 of 30 and 14 of 20 at each level | lane 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20, the three survivors answered by `make mutant-proofs` | sign-off of lane run 10 and top run 20 | met |
-| SLVT share | at most 32% of cells | lane 12.3%, top 11.7% of its own cells and 12.2% with its lanes | `make final-targets` on lane run 10 and top run 20 | met |
-| Utilization | 54% in lanes, 52% of the top's own area | lane 54.1%, top 53.0% | `make final-targets` on lane run 10 and top run 20 (20 of 20, 35 of 35) | met |
-| Channels between lanes | at most 10 um | 0 um, the lanes abut | top run 20 | met |
-| Outline | about 3 : 1, held to 2.7 to 3.3 : 1 | 556.416 x 187.380 um (2.97 : 1), lanes 69.120 x 169.020 um | top run 20 | met |
-| Routing layers | lanes M1 to M6, top M1 to M7 | lane signals on M2 to M5 with M6 kept for straps, top on M7 or below | lane run 10, top run 20 | met |
-| Top global route | no overflow | no overflow, 0 router markers after detailed routing | top run 20 | met |
-| Insertion delay, skew | at most 600 ps and 100 ps | lane alone 351.8 ps and 40.3 ps at SS; whole block 510.7 ps and 57.8 ps at SS in `short` (`make clock-check`, 18 of 18) | lane run 10, top run 20 | met |
-| Clock slew | 60 ps at TT | lane 26.7 ps; top 70.4 ps at 9 of 3,815 clock pins of the coder (`u_coder.emit_left[8]_reg/CLK`) | lane run 10, top run 20 | not met |
-| Static IR drop | 3% per rail (2% lane, 1% top) | lane 1.36%, top 0.785% | lane run 10, top run 20 | met |
-| Slew and capacitance | the cells' limits, and the lanes' input limits at the top | lane none over; top 7 pins over at SS, worst 333.2 ps against 320 ps (`u_coder.inferred_gate_22_clone_32/ENA`) | lane run 10, top run 20 | not met |
-| DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes and LVS passed at both levels | lane run 10, top run 20 | met |
-| Scan shift simulation | every chain, both levels and flat | lane 8 of 8 (four chains of 996), top 8 of 8, flat 72 of 72 | lane run 10, top run 20 | met |
-| Four-state simulation | no control output unknown after reset | 16 of 16 on the RTL and the final netlists | lane run 10, top run 20 | met |
+| Coverage | 90% of lines and branches | lane 99.4% and 99.2%, top 99.6% and 99.3% | sign-off of lane run 10 and top run 22 | met |
+| Mutants | 26 of 30 and 14 of 20 at each level | lane 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20, the three survivors answered by `make mutant-proofs` | sign-off of lane run 10 and top run 22 | met |
+| SLVT share | at most 32% of cells | lane 12.3%, top 12.6% of its own cells and 12.3% with its lanes | `make final-targets` on lane run 10 and top run 22 | met |
+| Utilization | 54% in lanes, 52% of the top's own area | lane 54.1%, top 52.9% | `make final-targets` on lane run 10 and top run 22 (20 of 20, 35 of 35) | met |
+| Channels between lanes | at most 10 um | 0 um, the lanes abut | top run 22 | met |
+| Outline | about 3 : 1, held to 2.7 to 3.3 : 1 | 556.416 x 187.380 um (2.97 : 1), lanes 69.120 x 169.020 um | top run 22 | met |
+| Routing layers | lanes M1 to M6, top M1 to M7 | lane signals on M2 to M5 with M6 kept for straps, top on M7 or below | lane run 10, top run 22 | met |
+| Top global route | no overflow | no overflow, 0 router markers after detailed routing | top run 22 | met |
+| Insertion delay, skew | at most 600 ps and 100 ps | lane alone 351.8 ps and 40.3 ps at SS; whole block 508.5 ps and 56.6 ps at SS in `short` (`make clock-check`, 18 of 18) | lane run 10, top run 22 | met |
+| Clock slew | 60 ps at TT | lane 26.7 ps; top 44.7 ps (`u_coder.next_plane[27]_reg/CLK`) | lane run 10, top run 22 | met |
+| Static IR drop | 3% per rail (2% lane, 1% top) | lane 1.36%, top 0.785% | lane run 10, top run 22 | met |
+| Slew and capacitance | the cells' limits, and the lanes' input limits at the top | none over at either level | lane run 10, top run 22 | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes and LVS passed at both levels | lane run 10, top run 22 | met |
+| Scan shift simulation | every chain, both levels and flat | lane 8 of 8 (four chains of 996), top 8 of 8 (top run 22), flat 72 of 72 (top run 20) | lane run 10, top runs 22 and 20 | met |
+| Four-state simulation | no control output unknown after reset | 16 of 16 on the RTL and the final netlists | lane run 10, top run 22 | met |
 | Clock-switch simulation | no pulse under 500 ps, settled in 8 slow cycles, one source per line | shortest phase 484 ps at SS against 500 ps, short by 16 ps from the clock trees' duty-cycle distortion (17.5 ps at most, budget 40 ps), no pulse made by a switch, settled within 9.388 ns | `make switch-sim-timed` on lane run 9 and top run 19 (3bb0002) | not met |
-| Flat timing | both levels in one timer, each mode and corner, with the drain links | 117 passed, 9 failed: every timing item met (hold +8.6 ps at FF in `shift`, setup +18.8 ps at SS), and in each mode and corner the coder's gate enables over the slew limit (up to 15.0 ps over at FF) | lane run 10, top run 20 | not met |
+| Flat timing | both levels in one timer, each mode and corner, with the drain links | 126 of 126: setup +14.9 ps at SS in `short` (a pixel input into lane 3), hold +8.5 ps at FF | lane run 10, top run 22 | met |
 
 Status
 ------
 
-`hcmp_lane` is signed off: SIGNOFF PASS with 28 checks on lane run 10, whose figures it wrote into the record (`runs/signoff.csv`). `hcmp` is not signed off. Top run 20 gives SIGNOFF FAIL on `electrical` and `clocks`, both in the coder's clock gates, with `macros` open as the tool's fault and every timing item passed. Every stage of both levels now gives the same database from the same files at 8 threads (run record "Placement repeats"). Open items:
+`hcmp_lane` is signed off: SIGNOFF PASS with 28 checks on lane run 10. `hcmp` gives SIGNOFF OPEN on top run 22 with nothing open but `macros`, the tool's fault: 28 passed, among them `slack`, `electrical` and `clocks`, which failed on top runs 20 and 21 (run record "The pixel inputs' hold and the spread coder nets"). Both wrote their figures into the record (`runs/signoff.csv`). Every stage of both levels gives the same database from the same files at 8 threads (run record "Placement repeats"). Open items:
 
-* The top's `electrical` and `clocks` items fail on top run 20, both in the coder's clock gates (run record "The coder's clock gates"). The tree stage now splits nets of more than 64 sinks, moves every gate among its flops and makes each gate an SLVT ICGx4 (`flow/cts/top.tcl`). Top run 21, built with it twice with the same files at every stage, passes `clocks` (no flop clock pin over 50 ps at TT, against 70.4 ps) but gives SIGNOFF FAIL on `slack` (setup -9.4 ps at SS on 243 pixel inputs, on which the hold session at global route put 321 hold cells, probably because the top's mean clock arrival, from which their budget counts, moved 1.7 ps) and on `electrical` (another coder enable net of 42 sinks, 330.7 ps at FF against 320 ps). It does not replace top run 20.
-* `hcmp:macros` is a fault of the tool (`tool:` row, tried again on top run 20 with signoff 1.6d), which compares bounding boxes and so counts each staging memory in its lane's notch as an overlap. `flow/place/check_overlap.tcl` on the notched outlines finds 0 overlaps.
-* Release 1.1 is not cut: the clean `make signoff` of a release commit, its hand-off and the release sign-off runs wait for a top that passes. The repeat of the top's detailed routing and later stages from top run 20's placement was not run (its placement, tree and global route databases repeated),
-* The clock switch makes no pulse, but the steady low phase of the lane multiplexers reads 484 ps at SS against 500 ps (lane run 9, top run 19), since the trees delay falling edges 15 to 17.5 ps more than rising ones, 10 to 11.5 ps of it in the top's four buffers before each lane's port. The trees were rebuilt for lane run 10 and top run 20 with the same structure, so the distortion was not reduced at its cause.
-* Thin margins: the top's hold is +9.5 ps at FF in sign-off and +8.6 ps flat in `shift` (top run 19: +9.2 ps and +5.2 ps). Lane setup rose from +2.6 ps (run 9) to +18.8 ps, top setup from +8.9 ps to +30.7 ps.
-* The ECO's hold sessions swap flavours only, so a path with no slower flavour left, or with less setup slack than the 40 ps guard, keeps what the earlier stages gave it.
+* `hcmp:macros` is a fault of the tool (`tool:` row, tried again on top run 22 with signoff 1.6d), which compares bounding boxes and so counts each staging memory in its lane's notch as an overlap. `flow/place/check_overlap.tcl` on the notched outlines finds 0 overlaps.
+* Release 1.1 is not cut: the clean `SIGNOFF_CLEAN=1 make signoff` of a release commit alone on the machine (about 4 h), its comparison with the repeat record, `signoff run --release`, `make handoff`, and the timed switch simulation with its negative runs on those layouts are still to run. Top run 22's second build, from placement on the lane views as the committed writer gives them, is recorded in the run record as far as it has come.
+* The clock switch makes no pulse, but the steady low phase of the lane multiplexers reads 484 ps at SS against 500 ps (lane run 9, top run 19), since the trees delay falling edges 15 to 17.5 ps more than rising ones, 10 to 11.5 ps of it in the top's four buffers before each lane's port. The trees keep that structure, so the distortion was not reduced at its cause, and the timed simulation has not been run on lane run 10 or top run 22.
+* Thin margins: the top's setup is +16.1 ps at SS in sign-off and +14.9 ps flat, both on pixel inputs into lane 3 that carry the hold cells stepped at global route (top run 20: +30.7 ps, without them); its hold is +8.5 ps at FF, in sign-off and flat. Lane setup is +18.8 ps.
+* The ECO's hold sessions swap flavours only, so a path with no slower flavour left, or with less setup slack than the 40 ps guard, keeps what the earlier stages gave it. The ECO checks slew at the slow corner alone, and a net whose wire gives most of its slew reads higher at FF (top run 21: 330.7 ps at FF, 310.5 ps at SS); the tree stage's split of spread nets is the guard, not a check.
 * The top's sign-off rests on the lanes' Liberty views, and both levels on typical-only memory models, so their figures are estimates. Flat timing and the top's hand-off views read the lanes' netlists and parasitics.
-* `duplicates` lists 116 pairs of places, most of them in the frozen RTL and the testbench. The first ten lines of the two tree scripts (`flow/cts/cts.tcl`, `flow/cts/top.tcl`) still repeat, since changing them would rebuild both levels, and the bank signals of the formal pixel harness repeat the lane's.
+* `duplicates` lists 114 pairs of places, most of them in the frozen RTL and the testbench. The tree stage's first lines now stand in one file (`flow/cts/start.tcl`), which has the shape of the placement stage's first eight lines (`flow/place/place.tcl`), left since changing that file would place both levels again; the bank signals of the formal pixel harness repeat the lane's.
 
 Building
 --------
