@@ -66,7 +66,7 @@ make ci
 ```
 
 It runs the lock comparison and the reference model's self-checks, the top's and the lane's `signoff run --only lock,design,bench,coverage,mutants`, the lane's flow through placement with `signoff run --early` at both levels, and the mutant proofs, and it ends with a line `N passed, N failed`.
-It took 878 s on 8 cores of an otherwise idle machine (commit 2a215dd) and misses the 20-minute aim on a busy machine.
+It took 786 s on 8 cores beside a top routing on the other seven (commit 00be40b), and 878 s on an otherwise idle machine (commit 2a215dd).
 
 Other targets
 -------------
