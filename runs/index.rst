@@ -539,7 +539,7 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
      - SIGNOFF OPEN, 28 passed, open ``macros`` alone: setup +16.1 ps at SS in ``short``, +158.0 ps in ``long``, hold +8.5 ps at FF, no pin over a slew or capacitance limit, clock slew 44.7 ps at TT, drop 0.785%, 22,895 cells, SLVT 12.6%, utilization 52.9%; final-targets 35 of 35, clock-check 18 of 18 (508.5 ps, 56.6 ps), flat timing 126 of 126 (setup +14.9 ps, hold +8.5 ps), xcheck 16 of 16, switch-sim 6 of 6, scan shift top 8 of 8; placement ``0844f599`` again, final odb ``577ac3cb``, DEF ``3f5d8f02``, netlist ``23074d8c``
    * - top run 22's second build in a scratch folder (``CORES=0-6``), from placement on the lane views as the committed writer gives them (``top_pixel_hold.rst``)
      - 7e1e3c2
-     - placement, tree and global route the same as the first build's (``0844f599``, ``ebbecf99``, ``721cfd19``); later stages in the run record
+     - every stage the same as the first build's (final odb ``577ac3cb``, DEF ``3f5d8f02``, netlist ``23074d8c``, GDS ``44273fcc`` without time stamps), though its lane views had two groups per clock pin in the other order
    * - the lane's later stages from lane run 10's placement with the flow of 7e1e3c2, in a scratch folder (``top_pixel_hold.rst``)
      - 7e1e3c2
      - every database, the DEF, the netlist and the abstract the same as lane run 10's (final odb ``9c02d279``); the timing views the same but for the order of the clock tree path groups against the copies that top runs 21 and 22 read

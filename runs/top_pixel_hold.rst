@@ -105,4 +105,20 @@ The lane's later stages again, and the order of its views
 
 The change to ``flow/route.mk`` and ``flow/cts/hold.tcl`` is hashed by the lane's later stages too, so they were built again from lane run 10's placement (``make LEVEL=hcmp_lane THREADS=8 finish lane-final-views`` in a scratch folder, ``CORES=0-6``, beside the top's builds). Every database, the DEF, the netlist and the abstract equal lane run 10's: ``6_1_cts.odb`` ``eaeff1f6``, ``6_2_groute.odb`` ``c35cea29``, ``6_3_route.odb`` and ``6_4_eco.odb`` ``4d6d9cdd``, ``6_final.odb`` ``9c02d279``, ``6_final.def`` ``8ca839a7``, ``6_final.v`` ``fa83f9ea``, ``hcmp_lane.lef`` ``df7fb3e5``. The lane needs no new sign-off run: its layout is lane run 10's.
 
-The timing views did not equal the copies in the checkout's build folder, on which top runs 21 and 22 were built (``hcmp_lane_SS.lib`` ``c4bd92fa`` written now, against ``3849fe23``): the two clock tree path groups of each clock pin stand in the other order, and nothing else differs. ``flow/views/write.tcl`` sorts each pin's groups by their text, which puts ``max_clock_tree_path`` first; the copies in the checkout had the minimum first, so they were not written by the committed writer. A clean build writes ``c4bd92fa``. The second build of top run 22 was therefore started again from placement on the views written now: its placement, tree and global route equal the first build's (``0844f599``, ``ebbecf99``, ``721cfd19``), so the order of the groups does not reach the top's layout up to there.
+The timing views did not equal the copies in the checkout's build folder, on which top runs 21 and 22 were built (``hcmp_lane_SS.lib`` ``c4bd92fa`` written now, against ``3849fe23``): the two clock tree path groups of each clock pin stand in the other order, and nothing else differs. ``flow/views/write.tcl`` sorts each pin's groups by their text, which puts ``max_clock_tree_path`` first; the copies in the checkout had the minimum first, so they were not written by the committed writer. A clean build writes ``c4bd92fa``. The second build of top run 22 was therefore started again from placement on the views written now: its placement, tree and global route equal the first build's (``0844f599``, ``ebbecf99``, ``721cfd19``), so the order of the groups does not reach the top's layout up to there. Its detailed routing, ECO and final stage then gave the first build's files as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Both builds of top run 22
+   * - ``5_place.odb``, ``6_1_cts.odb``, ``6_2_groute.odb``
+     - ``0844f599``, ``ebbecf99``, ``721cfd19``
+   * - ``6_3_route.odb``, ``6_4_eco.odb``
+     - ``0ff7d982``, ``9e81faff``
+   * - ``6_final.odb``, ``6_final.def``, ``6_final.v``
+     - ``577ac3cb``, ``3f5d8f02``, ``23074d8c``
+   * - ``6_final.gds``, time stamps left out (``scripts/digest/gds_digest.py``)
+     - ``44273fcc5b69d6894ee8cb8a23200772``
+
+This is finding 1's repeat of the top's stages for a layout with the verdict that the plan asks for, and the lane's later stages once more with the current flow (lane GDS ``8e93192324e23d66037de3d990811dfd`` without time stamps, as lane run 10's). The checkout's build folder now holds the second build and the lane's rebuild, whose stamps match the committed files, so ``make`` finds both levels up to date. The top's sign-off run above read the earlier copies of the lane views, which differ from these in the order of two groups per clock pin alone; it was not run again.

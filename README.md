@@ -45,7 +45,7 @@ Status
 `hcmp_lane` is signed off: SIGNOFF PASS with 28 checks on lane run 10. `hcmp` gives SIGNOFF OPEN on top run 22 with nothing open but `macros`, the tool's fault: 28 passed, among them `slack`, `electrical` and `clocks`, which failed on top runs 20 and 21 (run record "The pixel inputs' hold and the spread coder nets"). Both wrote their figures into the record (`runs/signoff.csv`). Every stage of both levels gives the same database from the same files at 8 threads (run record "Placement repeats"). Open items:
 
 * `hcmp:macros` is a fault of the tool (`tool:` row, tried again on top run 22 with signoff 1.6d), which compares bounding boxes and so counts each staging memory in its lane's notch as an overlap. `flow/place/check_overlap.tcl` on the notched outlines finds 0 overlaps.
-* Release 1.1 is not cut: the clean `SIGNOFF_CLEAN=1 make signoff` of a release commit alone on the machine (about 4 h), its comparison with the repeat record, `signoff run --release`, `make handoff`, and the timed switch simulation with its negative runs on those layouts are still to run. Top run 22's second build, from placement on the lane views as the committed writer gives them, is recorded in the run record as far as it has come.
+* Release 1.1 is not cut: the clean `SIGNOFF_CLEAN=1 make signoff` of a release commit alone on the machine (about 4 h), its comparison with the repeat record, `signoff run --release`, `make handoff`, and the timed switch simulation with its negative runs on those layouts are still to run. Top run 22 was built twice, the second time from placement on the lane views as the committed writer gives them, with the same files at every stage (GDS digest `44273fcc` without time stamps).
 * The clock switch makes no pulse, but the steady low phase of the lane multiplexers reads 484 ps at SS against 500 ps (lane run 9, top run 19), since the trees delay falling edges 15 to 17.5 ps more than rising ones, 10 to 11.5 ps of it in the top's four buffers before each lane's port. The trees keep that structure, so the distortion was not reduced at its cause, and the timed simulation has not been run on lane run 10 or top run 22.
 * Thin margins: the top's setup is +16.1 ps at SS in sign-off and +14.9 ps flat, both on pixel inputs into lane 3 that carry the hold cells stepped at global route (top run 20: +30.7 ps, without them); its hold is +8.5 ps at FF, in sign-off and flat. Lane setup is +18.8 ps.
 * The ECO's hold sessions swap flavours only, so a path with no slower flavour left, or with less setup slack than the 40 ps guard, keeps what the earlier stages gave it. The ECO checks slew at the slow corner alone, and a net whose wire gives most of its slew reads higher at FF (top run 21: 330.7 ps at FF, 310.5 ps at SS); the tree stage's split of spread nets is the guard, not a check.
