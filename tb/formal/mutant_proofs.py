@@ -76,7 +76,9 @@ def mutate(edit, folder, module_name=None):
     return path
 
 
-# Write the pixel's ports for the harness, less the bank ports that it joins inside
+# Write the pixel's ports for the harness, less the bank ports that it joins inside, and the bank
+# ports as the harness's signals between the pixel and its bank (the read word excepted, which the
+# harness's output bank_word carries), so that the pixel's header is their one place.
 # A port line of any other form stops the run, rather than leave a port out of the harness.
 def pixel_ports(folder):
     source = ROOT / "rtl/lane/pixel_hist.sv"
@@ -84,6 +86,7 @@ def pixel_ports(folder):
     if not header:
         sys.exit(f"error: {source} has no header of module pixel_hist")
     ports = []
+    signals = []
     outputs = 0
     for line in header.group(1).splitlines():
         code = line.split("//")[0].strip()
@@ -93,14 +96,20 @@ def pixel_ports(folder):
         if not port:
             sys.exit(f"error: {source}: cannot read the port line {code!r}")
         if port.group(3).startswith("bank_"):
+            if port.group(3) != "bank_read_word":
+                signals.append(f"  logic {port.group(2) or ''} {port.group(3)};\n".replace("logic  ", "logic "))
             continue
         ports.append("  " + code.rstrip(",").rstrip() + ",\n")
         outputs += port.group(1) == "output"
     if not outputs:
         sys.exit(f"error: {source}: module pixel_hist has no outputs besides its bank ports")
+    if len(signals) != 6:
+        sys.exit(f"error: {source}: {len(signals)} bank ports besides the read word, where the harness joins 6")
     path = folder / "pixel_hist_ports.svh"
     path.write_text("".join(ports))
-    print(f"pixel_bank: {len(ports)} ports of pixel_hist, {outputs} of them outputs", flush=True)
+    (folder / "pixel_bank_signals.svh").write_text("".join(signals))
+    print(f"pixel_bank: {len(ports)} ports of pixel_hist, {outputs} of them outputs, and {len(signals)} bank signals",
+          flush=True)
     return path
 
 

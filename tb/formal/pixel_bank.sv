@@ -8,12 +8,8 @@ module pixel_bank
   output logic [WORD_BITS-1:0]      bank_word
 );
 
-  logic                      bank_read;
-  logic [BANK_ADDR_BITS-1:0] bank_read_addr;
-  logic                      bank_write;
-  logic [BANK_ADDR_BITS-1:0] bank_write_addr;
-  logic [WORD_BITS-1:0]      bank_write_word;
-  logic [WORD_BITS-1:0]      bank_write_mask;
+  // The bank's signals, from the pixel's bank ports, written by mutant_proofs.py
+`include "pixel_bank_signals.svh"
 
   // Join the pixel and its bank as the lane does
   // The read word also goes to the drain, so it is an output here.
