@@ -3,14 +3,14 @@ Kurtatsch-HCMP integration notes
 
 Kurtatsch-HCMP is the histogram accumulator and bit-plane compressor of a stacked SPAD direct time-of-flight sensor. You place it on the logic die as one hard block, ``hcmp``, in ASAP7. It takes the events of 64 macro-pixels from the pixel die on its north edge and sends each coded line on a 32-bit readout stream on its south edge, beside its AHB-Lite registers and its clock pins. Inside, eight instances of the hardened lane ``hcmp_lane`` stand in a row and abut, under a strip of top rows along the north edge. The top's own logic lies in a strip along the south edge, and each lane's staging memory stands in a notch in the lane's south-west corner, 0.24 um clear of the notch's west edge. The block is built for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-This guide describes lane run 9 and top run 19 (`runs/top_hold.rst`). Lane run 9 is the lane of release 1.0 (commit 1cf44ab, `runs/release.rst`) and is signed off. Top run 19 keeps release 1.0's floorplan, pins and supplies and top run 18's placement (`runs/lane_input_slew.rst`); its sign-off gives SIGNOFF OPEN with only the tool's ``macros`` row open, and flat timing of both levels passes (see `Estimates and open items`_). Since release 1.0 the lane's timing views, and the lane's views in the hand-off, limit the slew at each lane input (60 ps at the pixel inputs, 200 ps elsewhere). Every figure in this guide names the run that made it.
+This guide describes release 1.1 (commit 334dc1c): lane run 10 and top run 22, as its release run built them from nothing (run record "Release 1.1 run"). The lane is signed off. The top keeps release 1.0's floorplan, pins and supplies; its sign-off gives SIGNOFF OPEN with only the tool's ``macros`` row open, and flat timing of both levels passes (see `Estimates and open items`_). Since release 1.0 (commit 1cf44ab, lane run 9 and top run 16) the lane's timing views, and the lane's views in the hand-off, limit the slew at each lane input (60 ps at the pixel inputs, 200 ps elsewhere), and every stage of the flow gives the same layout from the same files. Unless a figure names another run, it comes from the release run and its hand-off.
 
 Views
 -----
 
 ``make handoff`` builds the views of both levels from the final layouts, without running the flow again, into ``build/handoff/hcmp/`` and ``build/handoff/hcmp_lane/``. ``build/handoff/manifest.tsv`` lists every file with its level, corner, mode, size and SHA-256 checksum. When you receive a hand-off, ``make handoff-check HANDOFF_DIR=...`` reads every view back and compares each file with the manifest.
 
-.. list-table:: Hand-off views (hand-off of lane run 9 and top run 19)
+.. list-table:: Hand-off views (hand-off of release 1.1)
    :header-rows: 1
 
    * - File
@@ -18,13 +18,13 @@ Views
      - Size
    * - ``hcmp.gds``, ``hcmp_lane.gds``
      - layout, the top's with its lanes in it
-     - 98.9 MB, 48.3 MB
+     - 99.1 MB, 48.2 MB
    * - ``hcmp.lef``, ``hcmp_lane.lef``
      - abstract with pins, supply pins and obstructions
      - 141 kB, 37 kB
    * - ``hcmp_MODE_CORNER.lib``
      - timing view of the top, one for each mode and corner (9)
-     - 0.56 to 0.58 MB each
+     - 0.56 to 0.57 MB each
    * - ``hcmp_lane_CORNER.lib``
      - timing view of the lane, all three modes in one view (3), with a slew limit on every data input
      - 0.52 MB each
@@ -36,10 +36,10 @@ Views
      - 3.5 MB, 4.1 MB
    * - ``LEVEL_CORNER.spef``
      - extracted parasitics (3 for each level)
-     - 47.9 MB top, 51.8 MB lane
+     - 48.4 MB top, 51.7 MB lane
    * - ``LEVEL_MODE_CORNER.sdc``
      - constraints of each mode at each corner, with the clock insertion of that mode (9 for each level)
-     - 0.36 to 0.39 MB top, 0.09 to 0.10 MB lane
+     - 0.35 to 0.37 MB top, 95 to 103 kB lane
 
 .. list-table:: Corners
    :header-rows: 1
@@ -66,7 +66,7 @@ Pins
 
 Every signal pin is a shape on M5 at the die's north or south edge. Each pixel pin stands straight above the lane pin that it feeds, so the pins of pixel *k* lie above lane *k* / 8.
 
-.. list-table:: Outline (top run 19, the same as top runs 16 and 18)
+.. list-table:: Outline (release 1.1, the same as top runs 16 to 22)
    :header-rows: 1
 
    * - Quantity
@@ -80,7 +80,7 @@ Every signal pin is a shape on M5 at the die's north or south edge. Each pixel p
    * - signal pin shape
      - 0.024 x 0.24 um on M5
 
-.. list-table:: Pin positions, x from the die's west edge (top run 19, the same as top runs 14 to 18)
+.. list-table:: Pin positions, x from the die's west edge (release 1.1, the same as top runs 14 to 22)
    :header-rows: 1
 
    * - Pins
@@ -121,7 +121,7 @@ Supplies
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, with no power switch. Its supply pins are vertical M7 straps over the whole die's height, and you connect them from M8. Under them the top's grid joins each lane's M6 straps and each staging memory's M4 pins.
 
-.. list-table:: Supply pins and power (lane run 9, top run 19)
+.. list-table:: Supply pins and power (release 1.1)
    :header-rows: 1
 
    * - Quantity
@@ -135,7 +135,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, with no power switch
    * - ``VSS`` pin shapes on M7
      - 103
    * - Power at TT on the sustained workload, whole block (estimate)
-     - 549.2 mW
+     - 549.1 mW
    * - of which each lane (estimate)
      - 62.6 mW
 
@@ -153,12 +153,12 @@ The specification allows 3% static drop on each rail. The block uses all of it: 
      - 2%
      - 1.36% (9.49 mV)
      - 1.22% (8.54 mV)
-     - lane run 9
+     - lane run 10
    * - top, from its M7 pins to the lanes' pins and the top's cells
      - 1%
      - 0.785% (5.49 mV)
      - 0.746% (5.22 mV)
-     - top run 19
+     - top run 22
 
 Clocks
 ------
@@ -189,7 +189,7 @@ Nine glitch-free multiplexers, one in each lane and one in the top, pass ``clk_t
 
 The table gives the insertion from each clock pin to the clock pins of the registers and memories behind it, rising edge, on the final layout with extracted parasitics. It is measured with the drive that sign-off assumes at the pin (``BUFx4_ASAP7_75t_R``) and without derates. Each constraint file repeats the rows of its mode. Port delays count from the mean clock arrival at the block's registers, so you balance the chip's registers that exchange data with the block to the mean insertion of the pin that clocks them. The timing views' clock tree paths count from an ideal edge at the pin, without that drive, so they differ a little from the table.
 
-.. list-table:: Clock insertion in ps, min / mean / max (hand-off of lane run 9 and top run 19)
+.. list-table:: Clock insertion in ps, min / mean / max (hand-off of release 1.1)
    :header-rows: 1
 
    * - Pin
@@ -201,79 +201,79 @@ The table gives the insertion from each clock pin to the clock pins of the regis
    * - ``clk_tdc_a``, behind the multiplexers
      - ``short``
      - 35,543
-     - 425.8 / 452.7 / 490.8
-     - 333.6 / 355.9 / 383.8
-     - 282.8 / 303.9 / 326.7
+     - 430.3 / 452.0 / 484.3
+     - 331.7 / 355.2 / 381.9
+     - 278.9 / 303.1 / 327.6
    * - ``clk_tdc_b``, behind the multiplexers
      - ``long``
      - 35,543
-     - 429.3 / 452.7 / 484.1
-     - 332.2 / 356.3 / 379.7
-     - 280.1 / 304.3 / 324.1
+     - 426.8 / 448.2 / 476.8
+     - 328.4 / 352.1 / 374.3
+     - 275.9 / 300.3 / 320.4
    * - ``clk_tdc_a``, the multiplexers' own flops
      - ``short``
      - 47
-     - 58.9 / 537.5 / 625.2
-     - 44.9 / 424.6 / 494.9
-     - 38.1 / 362.9 / 423.5
+     - 58.9 / 536.6 / 629.9
+     - 45.0 / 423.8 / 499.2
+     - 38.4 / 362.2 / 427.5
    * - ``clk_tdc_a``, the multiplexers' own flops
      - ``long``
      - 7
-     - 58.9 / 59.7 / 60.1
-     - 44.9 / 45.7 / 46.0
-     - 38.1 / 38.9 / 39.3
+     - 58.9 / 59.6 / 60.0
+     - 45.0 / 45.7 / 46.1
+     - 38.4 / 39.1 / 39.5
    * - ``clk_tdc_b``, the multiplexers' own flops
      - ``long``
      - 45
-     - 58.0 / 212.2 / 235.9
-     - 44.2 / 170.7 / 190.3
-     - 37.6 / 148.9 / 166.4
+     - 58.5 / 208.9 / 231.9
+     - 44.5 / 167.4 / 186.9
+     - 37.8 / 145.7 / 163.3
    * - ``clk_tdc_b``, the multiplexers' own flops
      - ``short``
      - 5
-     - 58.0 / 58.2 / 58.3
-     - 44.2 / 44.4 / 44.6
-     - 37.6 / 37.8 / 38.0
+     - 58.5 / 58.8 / 59.0
+     - 44.5 / 44.9 / 45.1
+     - 37.8 / 38.1 / 38.4
    * - ``clk_rd``
      - ``short``, ``long``
      - 59
-     - 515.7 / 517.0 / 519.2
-     - 391.6 / 392.8 / 394.3
-     - 322.6 / 323.9 / 325.2
+     - 507.5 / 509.2 / 510.8
+     - 383.9 / 385.2 / 386.6
+     - 315.1 / 316.4 / 317.6
    * - ``hclk``
      - ``short``, ``long``
      - 225
-     - 443.9 / 456.4 / 466.3
-     - 332.6 / 342.8 / 351.4
-     - 270.1 / 279.2 / 287.1
+     - 450.1 / 456.7 / 462.2
+     - 336.7 / 342.0 / 346.9
+     - 273.7 / 278.4 / 283.0
    * - ``scan_clk``
      - ``shift``
      - 35,827
-     - 386.5 / 410.4 / 463.3
-     - 304.2 / 323.9 / 356.4
-     - 260.0 / 277.6 / 306.0
+     - 390.8 / 410.8 / 464.1
+     - 305.7 / 324.7 / 360.6
+     - 260.2 / 278.5 / 304.7
    * - lane's ``clk_tdc_a``, from the lane's pin
      - ``short``
      - 4,002
-     - 292.2 / 311.8 / 336.8
-     - 223.7 / 239.9 / 258.2
-     - 185.8 / 200.3 / 214.8
+     - 296.6 / 312.6 / 335.0
+     - 225.8 / 240.3 / 257.1
+     - 187.0 / 200.5 / 215.1
    * - lane's ``clk_tdc_b``, from the lane's pin
      - ``long``
      - 4,002
-     - 290.9 / 310.6 / 335.5
-     - 222.9 / 239.1 / 257.4
-     - 185.1 / 199.5 / 214.1
+     - 293.7 / 309.7 / 332.1
+     - 223.9 / 238.4 / 255.2
+     - 185.4 / 199.0 / 213.6
    * - lane's ``scan_clk``, from the lane's pin
      - ``shift``
      - 4,002
-     - 254.8 / 274.5 / 299.4
-     - 196.0 / 212.2 / 230.5
-     - 163.4 / 177.9 / 192.4
+     - 258.1 / 274.1 / 296.5
+     - 197.3 / 211.9 / 228.7
+     - 164.0 / 177.6 / 192.2
 
-The specification limits the insertion to 600 ps and the skew to 100 ps over the flops and memories behind the nine multiplexers, across lanes and top. The multiplexers' own flops lie outside that domain and are timed as the select crossing. With the 5% derate of sign-off, ``make LEVEL=hcmp clock-check`` on top run 19 finds the whole block within both limits in every mode and corner. Without derates, the spread behind the multiplexers in the table above is 65.0 ps at SS in ``short``, and a lane alone stays within 45 ps.
+The specification limits the insertion to 600 ps and the skew to 100 ps over the flops and memories behind the nine multiplexers, across lanes and top. The multiplexers' own flops lie outside that domain and are timed as the select crossing. With the 5% derate of sign-off, ``make LEVEL=hcmp clock-check`` on the release layouts finds the whole block within both limits in every mode and corner. Without derates, the spread behind the multiplexers in the table above is 54.0 ps at SS in ``short``, and a lane alone stays within 39 ps.
 
-.. list-table:: Insertion and skew in ps behind the multiplexers, with the 5% derate (top run 19, lane run 9)
+.. list-table:: Insertion and skew in ps behind the multiplexers, with the 5% derate (release 1.1)
    :header-rows: 1
 
    * - Scope
@@ -284,35 +284,35 @@ The specification limits the insertion to 600 ps and the skew to 100 ps over the
    * - whole block
      - ``short``
      - SS
-     - 515.4
-     - 68.3
+     - 508.5
+     - 56.6
    * - whole block
      - ``long``
      - SS
-     - 508.3
-     - 57.6
+     - 500.6
+     - 52.5
    * - whole block
      - ``short``
      - TT
-     - 402.9
+     - 401.0
      - 52.7
    * - whole block
      - ``short``
      - FF
-     - 343.1
-     - 46.2
+     - 343.9
+     - 51.1
    * - lane alone
      - ``short``
      - SS
-     - 353.6
-     - 46.9
+     - 351.8
+     - 40.3
 
 Clock switch
 ------------
 
 Software selects the range in ``CTRL.RANGE``, and the block's sequencer switches only between lines. It sends the new select to all nine multiplexers and starts the next line only when all nine report the new source. Each multiplexer stops the old clock during its low phase and starts the new one, so no output pulse is shorter than 500 ps, and it settles on the new source within eight cycles of the slower clock (12.8 ns). Both TDC clocks must run while a switch is in progress, because each source's enable passes through two flops on the other source. The multiplexers come out of reset on ``clk_tdc_a``.
 
-.. list-table:: Clock-switch simulation without delays, on the final netlists of lane run 9 and top run 19
+.. list-table:: Clock-switch simulation without delays, on the final netlists of release 1.1
    :header-rows: 1
 
    * - Item
@@ -326,7 +326,7 @@ Software selects the range in ``CTRL.RANGE``, and the block's sequencer switches
    * - line starts with all nine multiplexers on one source
      - 24 of 24
 
-With the delays of the same layouts (timed clock-switch simulation of lane run 9 and top run 19, at SS and FF, 18 of 18 items), the low phase of ``clk_tdc_a`` at each lane multiplexer's output is 484 to 487 ps at SS in steady state, because its falling edges reach the lanes 14 to 16 ps after its rising ones. No phase made by a switch was shorter than that, and every multiplexer settled within 9.388 ns at SS and 9.320 ns at FF.
+With the delays of the same layouts (timed clock-switch simulation of release 1.1, at SS and FF, 18 of 18 items), the steady low phase at the lane multiplexers' outputs is 483 to 487 ps at SS and 488 to 491 ps at FF, and at the top's own multiplexer 488 ps and 496 ps, because falling edges reach the multiplexers up to 17.0 ps (SS) after rising ones, 9.5 to 11.7 ps of it in the top's buffers between each clock pin and a lane's port. Each output is held to 460 ps, 500 ps less the specification's duty-cycle distortion budget of 40 ps; the largest distortion with its derate is 38.9 ps at SS. No phase made by a switch was shorter than the steady ones, and every multiplexer settled within 9.384 ns at SS and 9.317 ns at FF. The block therefore misses the 500 ps pulse target by 17 ps at SS, from its clock trees, not from a switch.
 
 Resets
 ------
@@ -354,7 +354,7 @@ Scan
 
 The block has 36 muxed-D chains, each inside one clock tree. You shift them with ``scan_mode`` and ``scan_en`` high, ``clk_tdc_a`` and ``clk_tdc_b`` held low, and ``scan_clk`` at up to 100 MHz. ``scan_mode`` high with ``scan_en`` low runs every flop on ``scan_clk`` for capture. The reset synchronizers and the multiplexers' select flops are left out of the chains.
 
-.. list-table:: Chains (lane run 9, top run 19)
+.. list-table:: Chains (release 1.1)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bits
@@ -378,7 +378,7 @@ The block has 36 muxed-D chains, each inside one clock tree. You shift them with
      - ``clk_rd`` tree
      - 55
 
-A load of the longest chain therefore takes 1,757 cycles of ``scan_clk``. The shift simulation passed 8 of 8 items at each level on the final netlists of lane run 9 and top run 19, and the flat simulation of the whole block, with the lanes' chains and the top's together, 72 of 72.
+A load of the longest chain therefore takes 1,757 cycles of ``scan_clk``. The shift simulation passed 8 of 8 items at each level on the final netlists of release 1.1, and the flat simulation of the whole block, with the lanes' chains and the top's together, 72 of 72.
 
 Port budgets
 ------------
@@ -447,7 +447,7 @@ The lane's own abstract blocks M1 to M5 over its notched outline, which it also 
 How the views were checked
 --------------------------
 
-``make handoff HANDOFF_JOBS=3 THREADS=1`` read every view back in the hand-off of lane run 9 and top run 19 (from the sign-off folders of lane run 9's ``make signoff`` run and of top run 19's run with ``--record``), and all 280 items passed in 1,594 s. Every Liberty view holds the netlist's ports and setup and clock-to-output arcs against each clock pin of its mode, and its mean clock-to-output falls from SS to TT to FF. The lane's views also pass the read-back of the lane's views for the top: arcs of every port group against each clock pin, and a ``max_transition`` on each of the 121 data inputs. Every abstract has the die's size, a pin for every port and both supply pins. The netlist, parasitics and constraints of each level, mode and corner load in one timer without a warning. With the lane by its view at the top, that timer gives the same worst setup and hold slack as sign-off in all 18 cases, for example +2.6 ps setup in the lane and +8.9 ps setup in the top at SS in ``short``, and +9.2 ps hold in the top at FF in ``long``. In the hand-off of top run 18, whose lane views had no slew limit, the top's setup at FF in ``short`` read +201.1 ps against sign-off's +183.0 ps.
+``make handoff HANDOFF_JOBS=3 THREADS=1`` read every view back in the hand-off of release 1.1 (from the sign-off folders of its release run), and all 280 items passed in 1,967 s. Every Liberty view holds the netlist's ports and setup and clock-to-output arcs against each clock pin of its mode, and its mean clock-to-output falls from SS to TT to FF. The lane's views also pass the read-back of the lane's views for the top: arcs of every port group against each clock pin, and a ``max_transition`` on each of the 121 data inputs. Every abstract has the die's size, a pin for every port and both supply pins. The netlist, parasitics and constraints of each level, mode and corner load in one timer without a warning. With the lane by its view at the top, that timer gives the same worst setup and hold slack as sign-off in all 18 cases, for example +18.8 ps setup in the lane and +16.1 ps setup in the top at SS in ``short``, and +8.5 ps hold in the top at FF. In the hand-off of top run 18, whose lane views had no slew limit, the top's setup at FF in ``short`` read +201.1 ps against sign-off's +183.0 ps.
 
 Estimates and open items
 ------------------------
@@ -459,29 +459,29 @@ The following rest on estimates:
 * ASAP7 has one set of extraction rules, so the three parasitics files of a level are one extraction, and only the cells differ between corners.
 * The kit's Verilog cell models have no supply pins, so a simulation of the netlist with supplies needs models that have them.
 
-The lane is signed off: ``make signoff`` of the release gave SIGNOFF PASS with 29 checks on lane run 9, and so did ``signoff run --release``.
+The lane is signed off: the release run gave SIGNOFF PASS with 29 checks on lane run 10, and so did ``signoff run --release``.
 
-The top is not signed off. Sign-off of top run 19 (``signoff run --record``) gives SIGNOFF OPEN with 28 checks passed and one open, the macro overlap below; every timing item in every mode and corner, the slew and capacitance limits, static drop, DRC and LVS passed. The project's own checks on the same layout pass too, flat timing of both levels among them. The margins that they leave are thin in places:
+The top is not signed off. Its sign-off in the release run gives SIGNOFF OPEN with 29 checks passed and one open, and ``signoff run --release`` fails on that one alone, the macro overlap below; every timing item in every mode and corner, the slew and capacitance limits, static drop, DRC and LVS passed. The project's own checks on the same layout pass too, flat timing of both levels among them. The margins that they leave are thin in places:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (top run 19)
+     - Figure (release 1.1)
      - Limit
    * - setup at SS in ``short``, sign-off
-     - +8.9 ps, a pixel input into lane 4 (``pix_bin[259]``); flat timing reads +2.6 ps inside each lane, its own tightest path
+     - +16.1 ps, a pixel input into lane 3 (``pix_bin[204]``); flat timing reads +14.9 ps on the same path
      - 0 ps
    * - hold at FF, sign-off
-     - +9.2 ps in ``long``, a pixel input into lane 6 (``pix_bin[417]``)
+     - +8.5 ps in every mode, inside the coder's scan chain (``u_coder.word[45]_reg/SI``)
      - 0 ps
    * - hold at FF, top and lanes timed flat
-     - +5.2 ps in ``long`` on the same path, +8.1 ps in ``short``
+     - +8.5 ps on the same path
      - 0 ps
    * - macro overlap in the sign-off tool
      - 8 overlaps, one at each lane's notch
      - no overlap
 
-The pixel inputs' budget counts from the mean clock arrival of the block's registers, and the lanes in the middle of the row get their clock latest from the top's trunk. Each pixel input therefore has a small window between hold at FF and setup at SS at the lane pin, and the top's one buffer on it spends that window on hold (see the port budgets above: every minimum delay is 0 ps, so the chip's own pixel wires must keep that hold).
+The pixel inputs' budget counts from the mean clock arrival of the block's registers, and the lanes in the middle of the row get their clock latest from the top's trunk. Each pixel input therefore has a small window between hold at FF and setup at SS at the lane pin, and the cell in front of each of the top's port buffers spends that window on hold (see the port budgets above: every minimum delay is 0 ps, so the chip's own pixel wires must keep that hold).
 
 The macro overlap is a fault of the tool. It compares bounding boxes, so it counts each staging memory in its lane's notch as an overlap. The project's own check compares the lanes' notched outlines instead and finds no overlap on the final layout. Because of it, the sign-off tool can give the top no better verdict than SIGNOFF OPEN.

@@ -543,3 +543,18 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
    * - the lane's later stages from lane run 10's placement with the flow of 7e1e3c2, in a scratch folder (``top_pixel_hold.rst``)
      - 7e1e3c2
      - every database, the DEF, the netlist and the abstract the same as lane run 10's (final odb ``9c02d279``); the timing views the same but for the order of the clock tree path groups against the copies that top runs 21 and 22 read
+   * - release 1.1 run: ``SIGNOFF_CLEAN=1 make signoff`` on a clean clone, alone on the machine to the end of the top's sign-off run (run record "Release 1.1 run")
+     - 334dc1c
+     - 13 of 14 steps passed in 212 min, peak 37.4 GB in use, failed ``signoff-hcmp`` (SIGNOFF OPEN, 29 passed, open ``macros`` alone); lane SIGNOFF PASS (29 passed); every database, DEF, netlist, view and GDS digest of both levels the same as lane run 10's and top run 22's; every project check passed (flat timing 126 of 126, flat scan 72 of 72)
+   * - ``signoff run --release -j 6`` at each level on the release run's layouts (run record "Release 1.1 run")
+     - 334dc1c
+     - lane: SIGNOFF PASS, 29 passed (1,356 s); top: SIGNOFF FAIL, 29 passed, failed ``macros`` alone, the tool's bounding-box overlap (2,705 s)
+   * - ``make switch-dcd``, ``switch-sim-timed`` and ``switch-sim-timed-negative`` on the release run's layouts (run record "Release 1.1 run")
+     - 334dc1c
+     - distortion 17.0 ps at most at SS (38.9 ps derated) against the 40 ps budget; timed 18 of 18, shortest phase 0.483 ns at SS (17 ps short of 500 ps), 0.488 ns at FF, settled within 9.384 ns; negative cases 8 of 8
+   * - ``make handoff HANDOFF_JOBS=3 THREADS=1`` on the release run (run record "Release 1.1 run")
+     - 334dc1c
+     - 280 passed, 0 failed in 1,967 s; the read-back timer's 18 worst setup and hold slacks equal the sign-off runs'; manifest of 44 files with SHA-256 in the run record
+   * - formal runs ``lane_21`` and ``bad_mask`` with the pixel harness's bank signals written from the pixel's header (``tb/formal/mutant_proofs.py --bad lane_21 bad_mask``)
+     - 334dc1c with the harness change
+     - 2 passed, 0 failed: ``lane_21`` PASS as expected (394 s), ``bad_mask`` FAIL as expected (364 s)
