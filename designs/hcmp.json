@@ -5,6 +5,7 @@
     "rtl/top/coder_pkg.sv",
     "rtl/lib/sync_bit.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/reset_join.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/clock_switch.sv",

@@ -310,7 +310,7 @@ The specification limits the insertion to 600 ps and the skew to 100 ps over the
 Clock switch
 ------------
 
-Software selects the range in ``CTRL.RANGE``, and the block's sequencer switches only between lines. It sends the new select to all nine multiplexers and starts the next line only when all nine report the new source. Each multiplexer stops the old clock during its low phase and starts the new one, so no output pulse is shorter than 500 ps, and it settles on the new source within eight cycles of the slower clock (12.8 ns). Both TDC clocks must run while a switch is in progress, because each source's enable passes through two flops on the other source. The multiplexers come out of reset on ``clk_tdc_a``.
+Software selects the range in ``CTRL.RANGE``, and the block's sequencer switches only when it starts a line, so with ``ENABLE`` 0 the multiplexers keep their source whatever ``RANGE`` holds. It sends the new select to all nine multiplexers and starts the next line only when all nine report the new source. Each multiplexer stops the old clock during its low phase and starts the new one, so no output pulse is shorter than 500 ps, and it settles on the new source within eight cycles of the slower clock (12.8 ns). Both TDC clocks must run while a switch is in progress, because each source's enable passes through two flops on the other source. The multiplexers come out of reset on ``clk_tdc_a``.
 
 .. list-table:: Clock-switch simulation without delays, on the final netlists of release 1.1
    :header-rows: 1
@@ -338,16 +338,16 @@ Resets
      - Clears
      - Released
    * - ``tdc_rst_n``
-     - lanes, sequencer, coder and the clock multiplexers
+     - lanes, sequencer, coder, output queue, settings and status transfer, and the clock multiplexers
      - inside the block on the TDC clock, the multiplexers on ``clk_tdc_a``
    * - ``rd_rst_n``
      - the readout side and the output queue
      - inside the block on ``clk_rd``
    * - ``hresetn``
-     - the registers
+     - the registers and the settings and status transfer
      - by the system on an ``hclk`` edge, as AMBA requires
 
-Each reset is active low and asserted asynchronously. You must hold it low for at least 50 ns with every clock running, which covers 16 cycles of ``clk_tdc_b``, 15 of ``clk_rd`` and 10 of ``hclk``. No order between the three is required, and each may be asserted alone. When ``rd_rst_n`` and ``tdc_rst_n`` overlap, a line that was cut is dropped without its abort trailer. After ``tdc_rst_n`` every lane clears its banks in 64 cycles, and lines start once the settings have been sent again, which ``STATUS.READY`` shows.
+Each reset is active low and asserted asynchronously. You must hold it low for at least 50 ns with every clock running, which covers 31 cycles of ``clk_tdc_b``, 15 of ``clk_rd`` and 10 of ``hclk``. If you run ``hclk`` or ``clk_rd`` slower, each reset must also last at least 10 ``hclk`` and 15 ``clk_rd`` cycles. Each side of the output queue and of the settings and status transfer is reset on its own clock, and takes the other domain's reset through two flops on that clock. In long range ``tdc_rst_n`` first returns the multiplexers to ``clk_tdc_a``, and the outputs of the TDC side take their reset values at the first edge that they pass, at most five cycles of ``clk_tdc_a`` after the assertion. No order between the three is required, and each may be asserted alone. When ``rd_rst_n`` and ``tdc_rst_n`` overlap, a line that was cut is dropped without its abort trailer. After ``tdc_rst_n`` every lane clears its banks in 64 cycles, and lines start once the settings have been sent again, which ``STATUS.READY`` shows.
 
 Scan
 ----

@@ -28,7 +28,7 @@ Clocks and modes
      - 10 ns
      - scan shift only
 
-The lanes and the top's main logic form one synchronous domain on the *TDC clock*, which is ``clk_tdc_a`` in short range and ``clk_tdc_b`` in long range. In this document a *cycle* is a cycle of the TDC clock unless another clock is named. Nine glitch-free multiplexers (one in each lane and one in the top) choose the source. The sequencer changes the source only between lines (see `Clock switch`_).
+The lanes and the top's main logic form one synchronous domain on the *TDC clock*, which is ``clk_tdc_a`` in short range and ``clk_tdc_b`` in long range. In this document a *cycle* is a cycle of the TDC clock unless another clock is named. Nine glitch-free multiplexers (one in each lane and one in the top) choose the source. The sequencer changes the source only when it starts a line (see `Clock switch`_).
 
 Ports
 -----
@@ -96,10 +96,10 @@ Exposure window
    A line's exposure window is ``L`` cycles long (register ``EXPOSURE``). It opens at the same edge, in every pixel of the block, at which ``pix_gate`` falls for the exposure. Call that edge *G*. The die may drive an event on ``pix_valid[k]`` with its bin in any cycle. An event driven in cycle *G* + *j* is counted if 0 <= *j* < ``L`` and is ignored otherwise. Events before or after the window never reach any histogram, so in-flight events never reach the next line.
 
 Gate
-   ``pix_gate[k]`` is high outside the exposure window, during every reset of the TDC domain, and while pixel *k*'s event queue is close to full (`Queue and gate`_). At the end of the window all gates rise together at edge *G* + ``L``.
+   ``pix_gate[k]`` is high outside the exposure window, during every reset of the TDC domain from the edge at which the reset acts (see `Resets`_), and while pixel *k*'s event queue is close to full (`Queue and gate`_). At the end of the window all gates rise together at edge *G* + ``L``.
 
 Response time
-   The block assumes that the die sends no event for pixel *k* in a cycle that begins two or more cycles after ``pix_gate[k]`` rose: with the gate rising at edge *H*, events may still come in cycles *H* and *H* + 1, and none from cycle *H* + 2 until the gate falls again. This is the die's response *R* = 2 cycles. A die that keeps to it never loses an event.
+   The block assumes that the die sends no event for pixel *k* in a cycle that begins two or more cycles after ``pix_gate[k]`` rose: with the gate rising at edge *H*, events may still come in cycles *H* and *H* + 1, and none from cycle *H* + 2 until the gate falls again. This is the die's response *R* = 2 cycles. A die that keeps to it never loses an event. The block assumes this inside the window only. Outside it every event is ignored, whenever it comes.
 
 Histograms
 ----------
@@ -109,7 +109,7 @@ Each pixel has 256 bins of 16-bit counters and an exponent *e* (0 to 15). A coun
 The counter *depth* is *n* = 16 - ``TEST.DEPTH`` bits (9 to 16), with the rescan threshold *T* = 2^*n* - 16 and the ceiling *S* = 2^*n* - 1. The ``TEST`` register is for production and system test, and must be 0 in normal use. A smaller depth rescans sooner, and ``TEST.PASS`` makes every event pass thinning, so the rescan and the ceiling at *e* = 15 can be reached in a few thousand cycles.
 
 Random bits
-   Each lane has three 64-bit xorshift generators *g*\ :sub:`0` to *g*\ :sub:`2`. One step of a generator is ``x ^= x << 13; x ^= x >> 7; x ^= x << 17`` on 64 bits. At edge *G* each generator is loaded with ``{SEED[31:0], lane[7:0], i[7:0], 16'h9E37}``, where *lane* is the lane index and *i* the generator's index, and at every other edge it takes one step. *R*\ (*m*) is the 192-bit word ``{g2, g1, g0}`` in cycle *G* + *m*. Pixel *p* of the lane takes its thinning bits *t* = *R*\ [24p+14:24p] and its rounding bits *u* = *R*\ [24p+18:24p+15].
+   Each lane has three 64-bit xorshift generators *g*\ :sub:`0` to *g*\ :sub:`2`. One step of a generator is ``x ^= x << 13; x ^= x >> 7; x ^= x << 17`` on 64 bits. At edge *G* each generator is loaded with ``{SEED[31:0], n[23:0], lane[2:0], i[1:0], 3'b111}``, where *n* is the number of windows that the lane opened before this one since the last TDC reset, modulo 2^24, *lane* is the lane index and *i* the generator's index. At every other edge it takes one step. The random bits therefore differ from line to line with ``SEED`` unchanged. A line with ``EXPOSURE`` 0 opens no window and does not advance *n*. *R*\ (*m*) is the 192-bit word ``{g2, g1, g0}`` in cycle *G* + *m*. Pixel *p* of the lane takes its thinning bits *t* = *R*\ [24p+14:24p] and its rounding bits *u* = *R*\ [24p+18:24p+15].
 
 Thinning
    An event driven in cycle *G* + *j* is thinned in cycle *G* + *j* + 2 with *t* = bits of *R*\ (*j* + 2) and the pixel's thinning exponent *e*\ :sub:`t` in that cycle. It passes if the low *e*\ :sub:`t` bits of *t* are all zero (always when *e*\ :sub:`t` = 0), so with probability 2^-*e*\ :sub:`t`. With ``TEST.PASS`` set every event passes. Only passed events are counted.
@@ -243,7 +243,7 @@ The AHB-Lite slave has no wait states. Only word accesses (``hsize`` = 2) are de
      - ``STATUS``
      - RO
      - 0
-     - [0] RUNNING: a line is being exposed, drained or coded. [1] LONG: all nine clock multiplexers run on ``clk_tdc_b``. [2] READY: banks cleared and settings taken after the last TDC reset. [3] SYNC: a settings transfer is in flight.
+     - [0] RUNNING: a line is being exposed, drained or coded. It stays 1 between back-to-back lines and falls when the last line's trailer enters the output queue, so up to 16 queued words and the word on offer may still wait for the packetizer. [1] LONG: all nine clock multiplexers run on ``clk_tdc_b``. [2] READY: banks cleared and settings taken after the last TDC reset. [3] SYNC: 1 from the first transfer after a write of ``CTRL``, ``EXPOSURE``, ``BUDGET``, ``SEED`` or ``TEST`` until the image has arrived in the TDC domain.
    * - 0x018
      - ``LINES``
      - RO
@@ -253,12 +253,12 @@ The AHB-Lite slave has no wait states. Only word accesses (``hsize`` = 2) are de
      - ``DROPS``
      - RO
      - 0
-     - [15:0] dropped events since the last TDC reset, held at 0xFFFF
+     - [15:0] dropped events since the last TDC reset. Every dropped event is counted, when its line is drained, until the count holds at 0xFFFF.
    * - 0x020
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] LINE: a line was coded. [1] DROP: an event was dropped. [2] SAT: a counter held at its ceiling. [3] CUT: a line was cut by its budget.
+     - [0] LINE: a line was coded. [1] DROP: a drained line had a dropped event. [2] SAT: a drained line had a counter held at its ceiling. [3] CUT: a line was cut by its budget.
    * - 0x024
      - ``IRQ_ENABLE``
      - RW
@@ -273,7 +273,7 @@ The AHB-Lite slave has no wait states. Only word accesses (``hsize`` = 2) are de
 Bits outside the defined fields read 0. ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. A write of 1 clears a status bit. A status bit that is set and cleared in the same cycle stays set.
 
 Settings
-   Every write to ``CTRL``, ``EXPOSURE``, ``BUDGET``, ``SEED`` or ``TEST`` sends the whole settings image to the TDC domain, where it arrives within 40 ``hclk`` cycles. The sequencer takes the image at the next line boundary, so a line runs with the settings that it started with. Status, counters and interrupts come back from the TDC domain within 40 ``hclk`` cycles of the event.
+   Every write to ``CTRL``, ``EXPOSURE``, ``BUDGET``, ``SEED`` or ``TEST`` sends the whole settings image to the TDC domain, where it arrives within 40 ``hclk`` cycles. The sequencer takes the latest image two cycles before the gates fall (edge *G* - 2), or before the clock switch when the line needs one, so a line runs with the settings that it started with. With the block idle, it takes an image in the cycle after the image arrives. Status, counters and interrupts come back from the TDC domain within 40 ``hclk`` cycles of the event. A line's drops and ceiling hits reach ``DROPS``, DROP and SAT when the line is drained, within 40 ``hclk`` cycles of the drain's start.
 
 Line sequence
 -------------
@@ -286,14 +286,16 @@ With ``CTRL.ENABLE`` set, the sequencer runs lines back to back:
 4. Drain (at most 280 cycles).
 5. Start coding this line, and go on with the next line's exposure at once.
 
-When the coder is not the bottleneck, the next window opens at most 292 cycles after the previous one closed: 5 cycles for the last counted event to leave P4, 5 cycles of status and control flops, at most 280 for the drain and 2 for the gate latency. The coder takes one cycle for each index and for every 32 refinement bits, and about 7 cycles to load each plane, so an empty line codes in about 3,600 cycles and a dense one at about 10 bits a cycle. The drain of a line waits until the coder has finished the line before it.
+When the coder is not the bottleneck and no rescan is pending or running as the window closes, the next window opens at most 292 cycles after the previous one closed: 5 cycles for the last counted event to leave P4, 5 cycles of status and control flops, at most 280 for the drain and 2 for the gate latency. Otherwise the next window opens at most 287 cycles after every lane is idle. The drain of a line waits until the coder has finished the line before it.
+
+The coder loads each plane from the staging memories in exactly 7 cycles, while it sends the plane before. A plane with *N* new bins takes max(7, 1 + *N* + *C*) cycles, where *C* (0 to 8) is the number of 32-bin groups that hold a bin significant before this plane: one cycle for the count, one for each index and one for each group's refinement bits. It takes longer only while the output queue is close to full (fewer than eight free entries as the coder sees them). An empty line (every mantissa 0) thus takes 512 planes of 7 cycles, and with ``rd_ready`` high its trailer enters the output queue at most 3,600 cycles after its coding starts.
 
 Clearing ``ENABLE`` lets the line in progress finish, including its readout, and starts no new one. ``LINES`` counts a line when its trailer enters the output queue.
 
 Clock switch
 ------------
 
-The sequencer sends the new select to all nine multiplexers and starts the next line only when all nine report the new source. Each multiplexer stops the old clock during its low phase and starts the new one, so its output never has a pulse under 500 ps. It settles on the new source within eight cycles of the slower clock. No transfer between a lane and the top is in flight during the switch. The coder may go on through a switch.
+The source changes only when a line starts, so with ``ENABLE`` 0 the multiplexers and ``STATUS.LONG`` keep their source (``clk_tdc_a`` after a TDC reset), whatever ``RANGE`` holds. The sequencer sends the new select to all nine multiplexers and starts the line only when all nine report the new source. Each multiplexer stops the old clock during its low phase and starts the new one, so its output never has a pulse under 500 ps. It settles on the new source within eight cycles of the slower clock. No transfer between a lane and the top is in flight during the switch. The coder may go on through a switch.
 
 The clock tree between the pins and a multiplexer output delays rising and falling edges by different amounts, so one phase of every cycle reaches the output shorter than it left the pin. This duty-cycle distortion may take at most 40 ps from a 500 ps phase. Every high and low phase at a multiplexer output must therefore be at least 460 ps, and a phase made by a switch must be no shorter than the steady phases of the source.
 
@@ -358,7 +360,7 @@ Every figure is positive, so the falling edge arrives later and the low phase is
 Resets
 ------
 
-Each reset is asserted asynchronously. ``tdc_rst_n`` and ``rd_rst_n`` are released inside the block on the clocks that they clear. ``hresetn`` follows the AMBA convention: the system releases it on an ``hclk`` edge, and the slave takes it on ``hclk`` directly, so a transfer in the first cycle after the release is served. Hold each reset low for at least 50 ns, with every clock running. That covers 16 cycles of ``clk_tdc_b``, 15 of ``clk_rd`` and 10 of ``hclk``, which is enough for every synchronizer, pipeline and handshake that the reset clears. The clock multiplexers come out of reset on ``clk_tdc_a``.
+Each reset is asserted asynchronously. ``tdc_rst_n`` and ``rd_rst_n`` are released inside the block on the clocks that they clear. ``hresetn`` follows the AMBA convention: the system releases it on an ``hclk`` edge, and the slave takes it on ``hclk`` directly, so a transfer in the first cycle after the release is served. Hold each reset low for at least 50 ns, with every clock running. That covers 31 cycles of ``clk_tdc_b``, 15 of ``clk_rd`` and 10 of ``hclk``, which is enough for every synchronizer, pipeline and handshake that the reset clears. ``hclk`` and ``clk_rd`` may also run slower. Each reset must then last at least 10 ``hclk`` and 15 ``clk_rd`` cycles as well as 50 ns. The clock multiplexers come out of reset on ``clk_tdc_a``.
 
 .. list-table::
    :header-rows: 1
@@ -366,13 +368,15 @@ Each reset is asserted asynchronously. ``tdc_rst_n`` and ``rd_rst_n`` are releas
    * - Reset alone
      - Effect
    * - ``tdc_rst_n``
-     - Lanes, sequencer and coder restart. Histograms, staging memories and queued readout words are lost. Gates are high during the reset. After it each lane clears its banks, the register side sends the whole settings image again, and lines start once both are done. A line being read out ends with the trailer ``32'h8000_0000``: the word being offered on the stream stays until it is taken, and the trailer follows it. Between lines nothing extra is sent. AHB accesses during the reset complete normally and go into the image.
+     - Lanes, sequencer and coder restart. Histograms, staging memories and queued readout words are lost. Gates rise at the edge at which the reset acts and stay high during it. After it each lane clears its banks, the register side sends the whole settings image again, and lines start once both are done. A line being read out ends with the trailer ``32'h8000_0000``: the word being offered on the stream stays until it is taken, and the trailer follows it. Between lines nothing extra is sent. AHB accesses during the reset complete normally and go into the image. Status and interrupt events still on their way to the registers are lost, so an event in the last 40 ``hclk`` cycles before the assertion may not set its ``IRQ_STATUS`` bit.
    * - ``rd_rst_n``
      - The stream side restarts with ``rd_valid`` low. The output queue empties. A line being coded starts again from its first word, so the packetizer (which takes the same reset) sees only whole lines.
    * - ``hresetn``
-     - Registers return to their reset values, and the whole image is sent again. The line in progress finishes with its settings, and no new line starts, because ``ENABLE`` is 0.
+     - Registers return to their reset values, and the whole image is sent again. ``STATUS``, ``LINES`` and ``DROPS`` read 0 until the TDC side reports again, within 40 ``hclk`` cycles of the release. ``hresetn`` does not clear the counts of ``LINES`` and ``DROPS``. The line in progress finishes with its settings. The sequencer can still take a line at the first three TDC edges after the assertion, and its gates fall two cycles later, or after its clock switch. It takes none later until ``ENABLE`` is written 1.
 
-A reset acts at the first edge of its clock after it is asserted, and outputs take their reset values there. The word *being offered* at a TDC reset is the word on ``rd_data`` at the first ``clk_rd`` edge after the assertion. A line whose trailer is already in the output queue when ``rd_rst_n`` is asserted is lost, and is still counted in ``LINES``. A line coded again after ``rd_rst_n`` is counted once. When ``rd_rst_n`` and ``tdc_rst_n`` overlap, the cut line is dropped without an abort trailer.
+A reset acts on its own domain's logic at the first edge of that domain's clock after the assertion, and outputs take their reset values there. In long range the reset first returns the multiplexers to ``clk_tdc_a``, and the outputs of the TDC side take their reset values at the first edge that they pass, at most five cycles of ``clk_tdc_a`` after the assertion. Each side of the output queue and of the settings and status transfer is reset on its own clock. It takes its own domain's reset at once and the other domain's reset through two flops on its own clock, so the other domain's reset acts there at the third edge of that clock. The queue's stream side takes ``tdc_rst_n`` on ``clk_rd`` and its coder side takes ``rd_rst_n`` on the TDC clock. The transfer's register side takes ``tdc_rst_n`` on ``hclk`` and its TDC side takes ``hresetn`` on the TDC clock.
+
+The word *being offered* at a TDC reset is therefore the word on ``rd_data`` at the third ``clk_rd`` edge after the assertion (in silicon the third or the fourth, when the assertion meets an edge). Words taken before that edge are the cut line's own words. A line whose trailer enters the output queue up to the second TDC edge after ``rd_rst_n`` is asserted is lost, and is still counted in ``LINES``. A line whose trailer has not entered it by then is coded again from its first word and counted once. When ``rd_rst_n`` and ``tdc_rst_n`` overlap, the cut line is dropped without an abort trailer.
 
 With ``scan_mode`` high and ``scan_en`` low, every flop of the block runs on ``scan_clk``, and the resets act at once without their synchronizers, so a tester can run the block's function at the scan clock. The gates are high and the AHB and stream ports behave in reset as in function.
 

@@ -54,7 +54,7 @@ All signals but the clocks, the reset and the scan controls are synchronous to t
    * - ``ctl_drain``
      - in
      - south
-     - one-cycle pulse that starts the drain
+     - one-cycle pulse that starts the drain. The link's 256 words follow a fill of at most 24 cycles, and the fill and the drain's 280 cycles count from the cycle in which ``ctl_drain`` is high. A drain with no window since the last drain or reset sends empty histograms with *E* = 0.
    * - ``ctl_seed[31:0]``, ``ctl_depth[2:0]``, ``ctl_pass``
      - in
      - south
@@ -62,27 +62,27 @@ All signals but the clocks, the reset and the scan controls are synchronous to t
    * - ``st_clk_a``, ``st_clk_b``
      - out
      - south
-     - the multiplexer runs on ``clk_tdc_a`` or ``clk_tdc_b``; both low while it switches
+     - the multiplexer's enables, flops on ``clk_tdc_a`` and ``clk_tdc_b``, both low while it switches. The new source's flag rises one edge of that clock before the multiplexer passes it, within eight cycles of the slower clock after ``ctl_sel_b`` changes.
    * - ``st_ready``
      - out
      - south
-     - banks cleared since the last reset
+     - banks cleared since the last reset. It rises 70 cycles after ``tdc_rst_n`` is released.
    * - ``st_idle``
      - out
      - south
-     - no event in P0 to P4 or a queue, and no rescan pending or running
+     - registered, high in the cycle after one in which the lane held no event in P0 to P4 or a queue and no rescan was pending or running
    * - ``st_drain_done``
      - out
      - south
-     - one-cycle pulse after the drain's last link word
+     - one-cycle pulse, high in the cycle after the last link word
    * - ``st_sat``
      - out
      - south
-     - a counter held at its ceiling in this line (cleared when the window opens)
-   * - ``st_drops[7:0]``
+     - a counter held at its ceiling in this line. 0 after a reset and cleared at edge *G*. An increment in P3 in cycle *n* that finds its counter at *S* shows from cycle *n* + 2.
+   * - ``st_drops[15:0]``
      - out
      - south
-     - events dropped in this line, held at 255 (cleared when the window opens)
+     - events dropped in this line, held at 0xFFFF. 0 after a reset and cleared at edge *G*. A drop in P1 in cycle *n* shows from cycle *n* + 2. The top adds the eight lanes' counts once per line, during the drain.
    * - ``dl_valid``, ``dl_addr[7:0]``, ``dl_data[63:0]``, ``dl_exp[4:0]``
      - out
      - south
@@ -91,7 +91,7 @@ All signals but the clocks, the reset and the scan controls are synchronous to t
 Clocks
 ------
 
-The lane's multiplexer (``lane_clock``) passes ``clk_tdc_a`` or ``clk_tdc_b`` as ``ctl_sel_b`` asks, and ``scan_clk`` while ``scan_mode`` is high. Every flop and bank of the lane runs on its output. The top's multiplexer does the same for the top's TDC logic, and the trees are balanced so that the nine outputs arrive together.
+The lane's multiplexer (``lane_clock``) passes ``clk_tdc_a`` or ``clk_tdc_b`` as ``ctl_sel_b`` asks, and ``scan_clk`` while ``scan_mode`` is high. Every flop and bank of the lane runs on its output. The top's multiplexer does the same for the top's TDC logic, and the trees are balanced so that the nine outputs arrive together. In long range a TDC reset first returns the multiplexer to ``clk_tdc_a``, and the lane's outputs take their reset values at the first edge that it passes, at most five cycles of ``clk_tdc_a`` after the assertion.
 
 Window latency
 --------------

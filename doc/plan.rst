@@ -47,6 +47,8 @@ Top
      - the ninth glitch-free multiplexer, and the test multiplexers of the top's TDC, ``clk_rd`` and ``hclk`` trees
    * - ``reset_sync``
      - a reset synchronizer for each domain
+   * - ``reset_join``
+     - reset synchronizer for a circuit read by two domains (each side of ``out_fifo`` and ``cfg_sync``), which asserts at once on its own domain's reset, takes the other domain's reset through two flops on its own clock, and in scan mode passes both resets at once
    * - ``ahb_regs``
      - AHB-Lite slave, registers and interrupt on ``hclk``
    * - ``cfg_sync``

@@ -35,11 +35,11 @@ class ModelError(Exception):
 
 class LineSettings:
     WORD_NAMES = ("ctrl", "exposure", "budget", "seed", "test",
-                  "rate", "peak", "step", "share", "width", "rate_mask")
+                  "rate", "peak", "step", "share", "width", "rate_mask", "defy")
 
     def __init__(self, exposure, budget=0x3FFFF, seed=0, long_range=False,
                  pass_all=False, depth=0, rate=0x10000, peak=0, step=0,
-                 share=0, width=0, rate_mask=0):
+                 share=0, width=0, rate_mask=0, defy=0):
         self.ctrl = 2 if long_range else 0
         self.exposure = exposure & 0xFFFFF
         self.budget = budget & 0x3FFFF
@@ -51,6 +51,7 @@ class LineSettings:
         self.share = share
         self.width = width & 0xFF
         self.rate_mask = rate_mask
+        self.defy = defy & 0xFF
         if exposure != self.exposure or budget != self.budget:
             raise ValueError("exposure or budget out of range")
         if not 0 <= rate <= 0x10000 or not 0 <= share <= 256:
@@ -88,7 +89,7 @@ class LineSettings:
                       pass_all=self.pass_all, depth=self.depth,
                       rate=self.rate, peak=self.peak, step=self.step,
                       share=self.share, width=self.width,
-                      rate_mask=self.rate_mask)
+                      rate_mask=self.rate_mask, defy=self.defy)
         fields.update(changes)
         return LineSettings(**fields)
 
@@ -109,9 +110,9 @@ def xorshift64(x):
 
 class LaneRandom:
 
-    def __init__(self, seed, lane):
-        self.generators = [((seed & MASK32) << 32) | ((lane & 0xFF) << 24)
-                           | (index << 16) | 0x9E37 for index in range(3)]
+    def __init__(self, seed, lane, windows):
+        self.generators = [((seed & MASK32) << 32) | ((windows & 0xFFFFFF) << 8)
+                           | ((lane & 7) << 5) | (index << 3) | 7 for index in range(3)]
         self.thin = [[] for _ in range(PIXELS)]
         self.rounding = [[] for _ in range(PIXELS)]
 
@@ -371,14 +372,16 @@ def simulate_pixel(pixel, settings, die, lane_random):
     model = Pixel(pixel, settings, thin, lane_random.rounding[pixel % PIXELS])
     die.configure(settings)
     gates = [True, True, model.gate]
+    defy = (settings.defy >> (pixel // PIXELS)) & 1
     n = 0
     while True:
         if n >= len(thin):
             lane_random.extend(n + 1024)
 
-        # drive from the die while any of the last R + 1 gates was low
+        # drive from the die while any of the last R + 1 gates was low, or in
+        # every cycle of the window for a lane whose die ignores its gates
         event = None
-        if not all(gates):
+        if not all(gates) or (defy and n < window):
             event = die.drive()
             if event is not None and n < window:
                 model.result.driven += 1
@@ -394,11 +397,16 @@ def simulate_pixel(pixel, settings, die, lane_random):
 
 def simulate_lane(task):
     """Run one lane's pixels through every line of a case, with the die state carried on."""
-    lane, lines, die_seed = task
+    lane, lines, die_seed, resets = task
     dies = [PixelDie(lane * PIXELS + pixel, die_seed) for pixel in range(PIXELS)]
     results = []
-    for settings in lines:
-        lane_random = LaneRandom(settings.seed, lane)
+    windows = 0
+    for index, settings in enumerate(lines):
+        if index in resets:
+            windows = 0
+        lane_random = LaneRandom(settings.seed, lane, windows)
+        if settings.exposure:
+            windows += 1
         lane_random.extend(settings.exposure + 1024)
         results.append([simulate_pixel(lane * PIXELS + pixel, settings,
                                        dies[pixel], lane_random)
@@ -473,7 +481,7 @@ class LineOutput:
 
 def run_case(lines, die_seed, resets=(), workers=1):
     """Run a case. resets holds the line indices that follow a TDC reset."""
-    tasks = [(lane, lines, die_seed) for lane in range(LANES)]
+    tasks = [(lane, lines, die_seed, tuple(resets)) for lane in range(LANES)]
     if workers > 1:
         with Pool(workers) as pool:
             lanes = pool.map(simulate_lane, tasks)

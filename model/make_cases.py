@@ -166,8 +166,15 @@ def rescan():
         # event driven at G+507 is dropped at G+509.
         LineSettings(1024, seed=0x0B0B0B0B, pass_all=True, depth=7, share=256,
                      peak=64, step=0, width=0),
+        # The die of lane 2 ignores its gates, so that one lane drops more
+        # events than a byte holds.
+        LineSettings(2500, seed=0x0D60D60D, pass_all=True, depth=7, share=256,
+                     peak=33, step=5, width=0, defy=0x04),
     ]
-    return Case("rescan", 0x2B8F6D13, lines)
+    case = Case("rescan", 0x2B8F6D13, lines)
+    lane_drops = sum(result.drops for result in case.outputs[-1].pixels[2 * PIXELS:3 * PIXELS])
+    require(lane_drops > 255, "lane 2 drops only %d events" % lane_drops)
+    return case
 
 
 def saturate():

@@ -164,3 +164,43 @@ xcheck:
 	  scripts/xcheck/xcheck_tb.sv) || $(call cannot_run,xcheck,$(XCHECK_DIR)/netlist_compile.log)
 	@$(call run_logged,$(XCHECK_DIR)/netlist.log,$(VVP) $(XCHECK_DIR)/netlist.vvp)
 	@$(call verdict,xcheck,$(XCHECK_DIR)/start,$(XCHECK_DIR)/rtl.log $(XCHECK_DIR)/netlist.log)
+
+# Reset-domain crossings of the top's RTL
+# Every flop that can see a reset's assertion between its clock edges must be cleared by that reset
+# itself, or be the first flop of a synchronizer.
+RDC_DIR ?= build/hcmp/checks/rdc
+RDC_RESETS := tdc_rst_n rd_rst_n hresetn
+RDC_SYNCHRONIZERS := '*u_sync.stage?0?_reg' '*.first_reg'
+
+.PHONY: rdc
+rdc:
+	@mkdir -p $(RDC_DIR)
+	@echo "== rdc: generic netlist of hcmp with its lanes as blocks"
+	@RDC_TOP=hcmp RDC_OUT=$(RDC_DIR)/hcmp.json RDC_FILES="$(TOP_RTL_FILES)" RDC_BLACKBOXES=hcmp_lane \
+	  RDC_TIE_LOW="scan_mode scan_en" yosys -q -l $(RDC_DIR)/yosys.log -c scripts/rdc/rdc.tcl > /dev/null \
+	  || $(call cannot_run,rdc,$(RDC_DIR)/yosys.log)
+	@python3 scripts/rdc/rdc_check.py $(RDC_DIR)/hcmp.json --top hcmp --resets $(RDC_RESETS) \
+	  --synchronizers $(RDC_SYNCHRONIZERS) --blocks hcmp_lane $(MACROS) --block-reset tdc_rst_n
+
+# Long runs of the top-level testbench
+# The bench of the sign-off runs is held to short runs, so the statistical test of the random bits
+# runs here, on the same bench built with Verilator and the kit cells' functions.
+LONG_BENCH_DIR ?= build/hcmp/checks/long_bench
+LONG_BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/hcmp.json'))['bench']['files']))")
+LONG_BENCH_LINES ?= 24
+
+.PHONY: unbiased
+unbiased:
+	@mkdir -p $(LONG_BENCH_DIR) && date +%s > $(LONG_BENCH_DIR)/start
+	@echo "== unbiased: building the bench"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -O3 -j $(THREADS) --top-module hcmp_tb --Mdir $(LONG_BENCH_DIR)/obj \
+	  -o bench -Itb tb/cells.sv $(MEMORY_MODELS) $(TOP_RTL_FILES) $(LONG_BENCH_FILES) \
+	  > $(LONG_BENCH_DIR)/build.log 2>&1 || $(call cannot_run,unbiased,$(LONG_BENCH_DIR)/build.log)
+	@echo "== unbiased: $(LONG_BENCH_LINES) lines"
+	@$(LONG_BENCH_DIR)/obj/bench +test=unbiased +lines=$(LONG_BENCH_LINES) +watchdog_us=2000 +period_ns=1 \
+	  > $(LONG_BENCH_DIR)/run.log 2>&1; grep -E 'FIGURE|worst|FAIL' $(LONG_BENCH_DIR)/run.log; \
+	  echo "== unbiased: done in $$(( $$(date +%s) - $$(cat $(LONG_BENCH_DIR)/start) )) s"; \
+	  if grep -q '^BENCH PASS$$' $(LONG_BENCH_DIR)/run.log && ! grep -q 'BENCH FAIL' $(LONG_BENCH_DIR)/run.log; \
+	  then echo "1 passed, 0 failed"; \
+	  else echo "0 passed, 1 failed"; exit 1; fi

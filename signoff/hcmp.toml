@@ -60,7 +60,7 @@ scheme = "reset"
 from = ["tdc_rst_n", "rd_rst_n", "hresetn"]
 to = ["u_tdc_reset.*", "u_rd_reset.*", "u_cfg_sync.u_tdc_reset.*", "u_cfg_sync.u_bus_reset.*", "u_queue.u_write_reset.*", "u_queue.u_read_reset.*", "u_clock.u_switch_reset.*"]
 modes = ["short", "long"]
-reason = "each raw reset is asserted at once and released after two flops on the clock that it clears; both sides of the settings handshake and of the output FIFO take both of their resets"
+reason = "each raw reset is asserted at once on the logic of its own domain and released after two flops on the clock that it clears; each side of the settings handshake and of the output FIFO asserts and releases the other domain's reset through two flops on its own clock, so that no flop of another domain sees a reset change between its clock edges"
 
 # Bus reset into the slave
 [[crossing]]
@@ -113,7 +113,8 @@ reason = "the settings image and the status snapshot stay still from before thei
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_queue.write_gray*", "u_queue.read_gray*"]
-reason = "Gray-coded pointers, one bit changing per word, each bit through two flops"
+stages = 3
+reason = "Gray-coded pointers, one bit changing per word, each bit through three flops, one more than the reset that clears the other side, so that a pointer cleared by a reset arrives no sooner than that reset"
 
 [[crossing]]
 scheme = "qualified"

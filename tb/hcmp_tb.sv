@@ -677,6 +677,7 @@ module hcmp_tb;
     cfg.die.share = 9'(case_lines[base + 8]);
     cfg.die.mask = 8'(case_lines[base + 9]);
     cfg.die.rate_mask = 3'(case_lines[base + 10]);
+    cfg.die.defy = 8'(case_lines[base + 11]);
     cfg.die.long_range = cfg.ctrl[1];
     cfg.die.exposure = cfg.exposure[19:0];
     cfg.die.threshold = rescan_threshold(cfg.test[6:4]);
@@ -699,6 +700,7 @@ module hcmp_tb;
     cfg.die.share = 9'd160;
     cfg.die.mask = 8'd3;
     cfg.die.rate_mask = 3'd0;
+    cfg.die.defy = 8'd0;
     cfg.die.long_range = long_range;
     cfg.die.exposure = 20'(exposure);
     cfg.die.threshold = rescan_threshold(3'd0);
@@ -844,6 +846,7 @@ module hcmp_tb;
   realtime     last_take_at = 0;
   bit          cut_seen = 0;
   bit          abort_pending = 0;
+  int          abort_edges = 0;
   int          exact_pixels = 0;
   int          rescanned_pixels = 0;
   event        word_taken;
@@ -854,6 +857,7 @@ module hcmp_tb;
     line_number = 0;
     lines_coded = 0;
     abort_pending = 1;
+    abort_edges = 0;
   end
 
   always @(negedge rd_rst_n) begin
@@ -868,7 +872,8 @@ module hcmp_tb;
     enable_epoch++;
   end
 
-  // At the first clk_rd edge after a TDC reset, the word offered then is the last one of its line
+  // At the third clk_rd edge after a TDC reset, the word offered then is the last one of its line
+  // The stream side takes the reset through two flops on clk_rd, and at once in scan mode.
   task automatic resolve_abort();
     int allowed;
     allowed = taken + (rd_valid === 1'b1 ? 1 : 0);
@@ -888,8 +893,11 @@ module hcmp_tb;
 
   always @(posedge clk_rd) begin
     if (abort_pending && $realtime > tdc_reset_time) begin
-      abort_pending = 0;
-      resolve_abort();
+      abort_edges++;
+      if (abort_edges == 3 || scan_mode) begin
+        abort_pending = 0;
+        resolve_abort();
+      end
     end
     if (rd_rst_n === 1'b1 && rd_valid === 1'b1 && rd_ready === 1'b1) take_word({rd_last, rd_data});
   end
@@ -1126,8 +1134,44 @@ module hcmp_tb;
       end
       exact_pixels++;
     end
+    if (unbiased_on && pixels == NPIX) add_estimates(slot);
     note($sformatf("line number %0d read: %0d words, %0d bits%s", line.number, words.size(), sent,
                    trailer[30] ? ", cut by its budget" : ""));
+  endtask
+
+  // Bounds of sum(c) x 2^e over the events that the die drove in the window
+  // Normalization drops the low s bits of each count, so the decoded mantissas give the estimate
+  // to within 2^E for each bin that holds events. Both bounds are kept for every pixel.
+  bit  unbiased_on = 0;
+  int  estimate_lines [NPIX];
+  real estimate_low [NPIX];
+  real estimate_low_squares [NPIX];
+  real estimate_high [NPIX];
+  real estimate_high_squares [NPIX];
+
+  task automatic add_estimates(input int slot);
+    real low;
+    real high;
+    real events;
+    int filled;
+    for (int k = 0; k < NPIX; k++) begin
+      events = 0;
+      filled = 0;
+      low = 0;
+      for (int b = 0; b < 256; b++) begin
+        events += u_die.tally[slot][k][b];
+        if (u_die.tally[slot][k][b] > 0) filled++;
+        low += real'(decode_mantissa[k][b]);
+      end
+      if (events == 0) continue;
+      high = (low + filled) * (2.0 ** decode_exp[k]) / events;
+      low = low * (2.0 ** decode_exp[k]) / events;
+      estimate_lines[k]++;
+      estimate_low[k] += low;
+      estimate_low_squares[k] += low * low;
+      estimate_high[k] += high;
+      estimate_high_squares[k] += high * high;
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1782,14 +1826,48 @@ module hcmp_tb;
     // Watch a settings transfer
     // The transfer crosses two synchronizers, so the reads right behind the write find
     // STATUS.SYNC set, and it must clear within 40 hclk cycles.
+    // SYNC must read 1 from the first transfer after the write until the image has arrived
     note("settings transfer in STATUS");
-    ahb_ops.delete();
-    ahb_ops.push_back(make_op(ADDR_SEED, 1, 3'd2, 32'h600D_5EED));
-    for (int i = 0; i < 3; i++) ahb_ops.push_back(make_op(ADDR_STATUS, 0, 3'd2, 0));
-    bus_run();
-    if (!ahb_ops[1].rdata[STATUS_SYNC] && !ahb_ops[2].rdata[STATUS_SYNC] && !ahb_ops[3].rdata[STATUS_SYNC])
-      fail("STATUS.SYNC stays clear right after a write");
-    wait_status(32'h8, 32'h0, 200, "after a settings write");
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] address;
+      address = i == 0 ? ADDR_SEED : i == 1 ? ADDR_EXPOSURE : i == 2 ? ADDR_BUDGET : ADDR_TEST;
+      data = i == 0 ? 32'h600D_5EED : i == 1 ? reg_exposure : i == 2 ? reg_budget : reg_test;
+      ahb_ops.delete();
+      ahb_ops.push_back(make_op(address, 1, 3'd2, data));
+      for (int j = 0; j < 12; j++) ahb_ops.push_back(make_op(ADDR_STATUS, 0, 3'd2, 0));
+      bus_run();
+      if (!ahb_ops[1].rdata[STATUS_SYNC])
+        fail($sformatf("STATUS.SYNC reads 0 in the transfer after a write of register %h", address));
+      for (int j = 2; j < 13; j++)
+        if (ahb_ops[j].rdata[STATUS_SYNC] && !ahb_ops[j - 1].rdata[STATUS_SYNC])
+          fail($sformatf("STATUS.SYNC rises again %0d transfers after a write of register %h", j, address));
+      wait_status(32'h8, 32'h0, 200, "after a settings write");
+    end
+
+    // RUNNING must stay 1 across the boundaries of back-to-back lines
+    note("STATUS.RUNNING read in every cycle across line boundaries");
+    count = 0;
+    seen = 0;
+    for (int batch = 0; batch < 4; batch++) begin
+      int first;
+      cfg = bench_cfg(batch == 0 ? 20 : batch == 1 ? 53 : batch == 2 ? 97 : 151, 0, 0, 0);
+      start_lines(cfg);
+      wait_starts(die_starts + 2);
+      first = die_starts;
+      while (die_starts < first + 25) begin
+        ahb_ops.delete();
+        for (int j = 0; j < 200; j++) ahb_ops.push_back(make_op(ADDR_STATUS, 0, 3'd2, 0));
+        bus_run();
+        foreach (ahb_ops[j]) begin
+          seen++;
+          if (!ahb_ops[j].rdata[0]) count++;
+        end
+      end
+      stop_lines();
+      wait_lines_read();
+    end
+    note($sformatf("STATUS.RUNNING read %0d times while lines ran, 0 in %0d", seen, count));
+    if (count != 0) fail($sformatf("STATUS.RUNNING reads 0 in %0d of %0d reads while lines run", count, seen));
 
     // Drop events
     // A die that ignores its gate overflows the queue during a rescan, and the drops are
@@ -1848,6 +1926,66 @@ module hcmp_tb;
   endtask
 
   // Function on scan_clk with scan_mode high
+  // Unbiased counts with SEED unchanged
+  // Each line has the same settings and SEED 0. Every pixel's mean of sum(c) x 2^e over its events
+  // must lie within four standard errors of 1. Outside the sign-off bench, it runs for minutes.
+  task automatic run_unbiased();
+    line_cfg_t cfg;
+    int lines;
+    int worst_pixel;
+    real worst;
+    real mean_low;
+    real mean_high;
+    real error_low;
+    real error_high;
+    real distance;
+    lines = 24;
+    if ($value$plusargs("lines=%d", lines)) ;
+    die_junk = 0;
+    stall_percent = 0;
+    long_stall_chance = 0;
+    cfg = bench_cfg(9000, 32'h3FFFF, 32'hE666, 0);
+    cfg.seed = 0;
+    cfg.test = 32'h70;
+    cfg.die.share = 9'd256;
+    cfg.die.mask = 8'd1;
+    cfg.die.peak = 8'd40;
+    cfg.die.step = 8'd3;
+    cfg.die.threshold = rescan_threshold(3'd7);
+    note($sformatf("%0d lines of 9000 cycles at TEST.DEPTH 7 with SEED 0", lines));
+    unbiased_on = 1;
+    start_lines(cfg);
+    finish_lines(die_starts + lines);
+    unbiased_on = 0;
+
+    worst = 0;
+    worst_pixel = -1;
+    for (int k = 0; k < NPIX; k++) begin
+      if (estimate_lines[k] < 8) begin
+        fail($sformatf("pixel %0d has %0d lines to judge", k, estimate_lines[k]));
+        continue;
+      end
+      mean_low = estimate_low[k] / estimate_lines[k];
+      mean_high = estimate_high[k] / estimate_lines[k];
+      error_low = $sqrt((estimate_low_squares[k] / estimate_lines[k] - mean_low * mean_low)
+                        / (estimate_lines[k] - 1));
+      error_high = $sqrt((estimate_high_squares[k] / estimate_lines[k] - mean_high * mean_high)
+                         / (estimate_lines[k] - 1));
+      distance = 0;
+      if (mean_low > 1.0) distance = (mean_low - 1.0) / error_low;
+      if (mean_high < 1.0) distance = (1.0 - mean_high) / error_high;
+      $display("FIGURE unbiased_pixel_%0d %0.4f %0.4f %0.4f", k, mean_low, mean_high, distance);
+      if (distance > worst) begin
+        worst = distance;
+        worst_pixel = k;
+      end
+      if (distance > 4.0)
+        fail($sformatf("pixel %0d: mean sum(c) x 2^e over events between %0.4f and %0.4f, %0.1f standard errors from 1",
+                       k, mean_low, mean_high, distance));
+    end
+    note($sformatf("worst pixel %0d, %0.2f standard errors from 1", worst_pixel, worst));
+  endtask
+
   task automatic run_scan_function();
     line_cfg_t cfg;
 
@@ -1954,6 +2092,7 @@ module hcmp_tb;
       "reset_h":      run_reset_h();
       "reset_all":    run_reset_all();
       "registers":    run_registers();
+      "unbiased":     run_unbiased();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -15,6 +15,7 @@ package hcmp_tb_pkg;
     logic        long_range;
     logic [19:0] exposure;
     logic [16:0] threshold;
+    logic [7:0]  defy;
   } die_line_t;
 
   // Lines whose tallies the die keeps

@@ -184,7 +184,7 @@ module pixel_die
       junk_state = xorshift32(junk_state);
       valid = 0;
       bin = junk ? junk_state[15:8] : 8'h00;
-      if (in_line && (history[k] != 3'b111 || (defy_gate && cycle < current.exposure))) begin
+      if (in_line && (history[k] != 3'b111 || ((defy_gate || current.defy[k / PIXELS]) && cycle < current.exposure))) begin
         a = xorshift32(state[k]);
         b = xorshift32(a);
         state[k] = b;

@@ -7,9 +7,7 @@ read_mode short
 
 # Route globally
 # Rip-up and reroute must end without overflow, since detailed routing starts only from a clean
-# global route, unless the level allows congestion (GROUTE_ALLOW_CONGESTION). The top's ends with
-# about 140 overflow beside the staging memories of lanes 2 and 3, which detailed routing is left
-# to resolve; its log's final congestion report gives the count.
+# global route. Neither level allows congestion (GROUTE_ALLOW_CONGESTION is 0 for both).
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set_layer_adjustments
 set start [clock seconds]

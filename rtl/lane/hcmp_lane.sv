@@ -36,7 +36,7 @@ module hcmp_lane
   output logic                         st_idle,
   output logic                         st_drain_done,
   output logic                         st_sat,
-  output logic [7:0]                   st_drops,
+  output logic [15:0]                  st_drops,
 
   // Drain link
   output logic                         dl_valid,
@@ -136,6 +136,7 @@ module hcmp_lane
   // Random bits
   lane_lfsr u_lfsr (
     .clk    (clk),
+    .rst_n  (rst_n),
     .load   (window_opening),
     .seed   (seed),
     .lane   (ctl_lane),

@@ -36,14 +36,14 @@ module lane_ctrl
   output logic                      st_ready,
   output logic                      st_idle,
   output logic                      st_sat,
-  output logic [7:0]                st_drops
+  output logic [15:0]               st_drops
 );
 
   localparam int CLEAR_LAST = BANK_WORDS + 3;
 
   logic [6:0] clear_step;
   logic [3:0] drop_count;
-  logic [8:0] drop_total;
+  logic [16:0] drop_total;
 
   // Register control at the south edge
   always_ff @(posedge clk) begin
@@ -112,7 +112,7 @@ module lane_ctrl
     end
   end
 
-  // Count drops, held at 255
+  // Count drops, held at 0xFFFF
   always_comb begin
     drop_count = '0;
     for (int p = 0; p < PIXELS; p++) begin
@@ -120,15 +120,15 @@ module lane_ctrl
     end
   end
 
-  assign drop_total = {1'b0, st_drops} + {5'd0, drop_count};
+  assign drop_total = {1'b0, st_drops} + {13'd0, drop_count};
 
   always_ff @(posedge clk) begin
     if (!rst_n || window_opening) begin
       st_drops <= '0;
-    end else if (drop_total[8]) begin
-      st_drops <= 8'hFF;
+    end else if (drop_total[16]) begin
+      st_drops <= 16'hFFFF;
     end else begin
-      st_drops <= drop_total[7:0];
+      st_drops <= drop_total[15:0];
     end
   end
 

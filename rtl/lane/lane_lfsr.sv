@@ -2,6 +2,7 @@
 
 module lane_lfsr (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         load,
   input  logic [31:0]  seed,
   input  logic [2:0]   lane,
@@ -14,6 +15,17 @@ module lane_lfsr (
   logic [63:0] step_one [GENERATORS];
   logic [63:0] step_two [GENERATORS];
   logic [63:0] step_three [GENERATORS];
+  logic [23:0] windows;
+
+  // Count the windows since reset
+  // The count goes into every load, so that each line takes new random bits with SEED unchanged.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      windows <= '0;
+    end else if (load) begin
+      windows <= windows + 1'b1;
+    end
+  end
 
   for (genvar i = 0; i < GENERATORS; i++) begin : gen_generator
 
@@ -25,7 +37,7 @@ module lane_lfsr (
     // Load at the window edge, else step
     always_ff @(posedge clk) begin
       if (load) begin
-        state[i] <= {seed, 5'd0, lane, 8'(i), 16'h9E37};
+        state[i] <= {seed, windows, lane, 2'(i), 3'b111};
       end else begin
         state[i] <= step_three[i];
       end

@@ -23,7 +23,6 @@ module cfg_sync #(
   input  logic [EVENT_BITS-1:0]    tdc_events
 );
 
-  logic                     pair_rst_n;
   logic                     bus_rst_n;
   logic                     tdc_side_rst_n;
 
@@ -44,28 +43,29 @@ module cfg_sync #(
   logic                     status_ack;
   logic                     status_ack_at_tdc;
 
-  // Hold both sides of both handshakes in reset while either domain is in reset
-  // A reset of one side alone would otherwise leave the other mid-handshake.
-  assign pair_rst_n = hresetn & tdc_rst_n;
-
-  reset_sync u_bus_reset (
-    .clk       (hclk),
-    .rst_n_in  (pair_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (bus_rst_n)
+  // Reset each side of both handshakes on its own clock
+  // Either reset clears both sides, so that neither is left mid-handshake, and each side takes the
+  // other domain's reset through two flops.
+  reset_join u_bus_reset (
+    .clk         (hclk),
+    .own_rst_n   (hresetn),
+    .other_rst_n (tdc_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (bus_rst_n)
   );
 
-  reset_sync u_tdc_reset (
-    .clk       (clk_tdc),
-    .rst_n_in  (pair_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (tdc_side_rst_n)
+  reset_join u_tdc_reset (
+    .clk         (clk_tdc),
+    .own_rst_n   (tdc_rst_n),
+    .other_rst_n (hresetn),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (tdc_side_rst_n)
   );
 
   // Send the settings image
   // The reset value of pending sends the whole image again after either reset.
   assign send = pending && !request && !ack_at_bus;
-  assign settings_busy = pending || request || ack_at_bus;
+  assign settings_busy = settings_write || pending || request || ack_at_bus;
 
   always_ff @(posedge hclk) begin
     if (!bus_rst_n) begin

@@ -94,7 +94,7 @@ module hcmp
   logic [LANES-1:0]                  lane_idle;
   logic [LANES-1:0]                  lane_drain_done;
   logic [LANES-1:0]                  lane_sat;
-  logic [LANES*8-1:0]                lane_drops;
+  logic [LANES*16-1:0]               lane_drops;
 
   logic [LANES-1:0]                  dl_valid;
   logic [LANES*STAGE_ADDR_BITS-1:0]  dl_addr;
@@ -278,7 +278,7 @@ module hcmp
     .st_idle       (lane_idle[0]),
     .st_drain_done (lane_drain_done[0]),
     .st_sat        (lane_sat[0]),
-    .st_drops      (lane_drops[0 * 8 +: 8]),
+    .st_drops      (lane_drops[0 * 16 +: 16]),
     .dl_valid      (dl_valid[0]),
     .dl_addr       (dl_addr[0 * STAGE_ADDR_BITS +: STAGE_ADDR_BITS]),
     .dl_data       (dl_data[0 * WORD_BITS +: WORD_BITS]),
@@ -310,7 +310,7 @@ module hcmp
     .st_idle       (lane_idle[1]),
     .st_drain_done (lane_drain_done[1]),
     .st_sat        (lane_sat[1]),
-    .st_drops      (lane_drops[1 * 8 +: 8]),
+    .st_drops      (lane_drops[1 * 16 +: 16]),
     .dl_valid      (dl_valid[1]),
     .dl_addr       (dl_addr[1 * STAGE_ADDR_BITS +: STAGE_ADDR_BITS]),
     .dl_data       (dl_data[1 * WORD_BITS +: WORD_BITS]),
@@ -342,7 +342,7 @@ module hcmp
     .st_idle       (lane_idle[2]),
     .st_drain_done (lane_drain_done[2]),
     .st_sat        (lane_sat[2]),
-    .st_drops      (lane_drops[2 * 8 +: 8]),
+    .st_drops      (lane_drops[2 * 16 +: 16]),
     .dl_valid      (dl_valid[2]),
     .dl_addr       (dl_addr[2 * STAGE_ADDR_BITS +: STAGE_ADDR_BITS]),
     .dl_data       (dl_data[2 * WORD_BITS +: WORD_BITS]),
@@ -374,7 +374,7 @@ module hcmp
     .st_idle       (lane_idle[3]),
     .st_drain_done (lane_drain_done[3]),
     .st_sat        (lane_sat[3]),
-    .st_drops      (lane_drops[3 * 8 +: 8]),
+    .st_drops      (lane_drops[3 * 16 +: 16]),
     .dl_valid      (dl_valid[3]),
     .dl_addr       (dl_addr[3 * STAGE_ADDR_BITS +: STAGE_ADDR_BITS]),
     .dl_data       (dl_data[3 * WORD_BITS +: WORD_BITS]),
@@ -406,7 +406,7 @@ module hcmp
     .st_idle       (lane_idle[4]),
     .st_drain_done (lane_drain_done[4]),
     .st_sat        (lane_sat[4]),
-    .st_drops      (lane_drops[4 * 8 +: 8]),
+    .st_drops      (lane_drops[4 * 16 +: 16]),
     .dl_valid      (dl_valid[4]),
     .dl_addr       (dl_addr[4 * STAGE_ADDR_BITS +: STAGE_ADDR_BITS]),
     .dl_data       (dl_data[4 * WORD_BITS +: WORD_BITS]),
@@ -438,7 +438,7 @@ module hcmp
     .st_idle       (lane_idle[5]),
     .st_drain_done (lane_drain_done[5]),
     .st_sat        (lane_sat[5]),
-    .st_drops      (lane_drops[5 * 8 +: 8]),
+    .st_drops      (lane_drops[5 * 16 +: 16]),
     .dl_valid      (dl_valid[5]),
     .dl_addr       (dl_addr[5 * STAGE_ADDR_BITS +: STAGE_ADDR_BITS]),
     .dl_data       (dl_data[5 * WORD_BITS +: WORD_BITS]),
@@ -470,7 +470,7 @@ module hcmp
     .st_idle       (lane_idle[6]),
     .st_drain_done (lane_drain_done[6]),
     .st_sat        (lane_sat[6]),
-    .st_drops      (lane_drops[6 * 8 +: 8]),
+    .st_drops      (lane_drops[6 * 16 +: 16]),
     .dl_valid      (dl_valid[6]),
     .dl_addr       (dl_addr[6 * STAGE_ADDR_BITS +: STAGE_ADDR_BITS]),
     .dl_data       (dl_data[6 * WORD_BITS +: WORD_BITS]),
@@ -502,7 +502,7 @@ module hcmp
     .st_idle       (lane_idle[7]),
     .st_drain_done (lane_drain_done[7]),
     .st_sat        (lane_sat[7]),
-    .st_drops      (lane_drops[7 * 8 +: 8]),
+    .st_drops      (lane_drops[7 * 16 +: 16]),
     .dl_valid      (dl_valid[7]),
     .dl_addr       (dl_addr[7 * STAGE_ADDR_BITS +: STAGE_ADDR_BITS]),
     .dl_data       (dl_data[7 * WORD_BITS +: WORD_BITS]),

@@ -25,7 +25,7 @@ module line_seq
   input  logic [LANES-1:0]     lane_idle,
   input  logic [LANES-1:0]     lane_drain_done,
   input  logic [LANES-1:0]     lane_sat,
-  input  logic [LANES*8-1:0]   lane_drops,
+  input  logic [LANES*16-1:0]  lane_drops,
   output logic                 window,
   output logic                 drain,
   output logic [31:0]          seed,
@@ -74,13 +74,14 @@ module line_seq
   logic [19:0]         open_length;
   logic [1:0]          settle;
   logic [LANES-1:0]    drained;
-  logic [3:0]          drop_lane;
+  logic [3:0]          drop_wait;
   logic                drop_add;
-  logic                drop_last;
-  logic [7:0]          drop_count;
+  logic [LANES*16-1:0] lane_counts;
+  logic [18:0]         left_drops [4];
+  logic [18:0]         right_drops [4];
+  logic [18:0]         line_drops;
   logic                sat_any;
-  logic [16:0]         drop_sum;
-  logic                line_dropped;
+  logic [19:0]         drop_sum;
 
   // Bring the lanes' source flags into this clock
   // The flags change while the lanes and the top run on different sources.
@@ -228,37 +229,40 @@ module line_seq
     end
   end
 
-  // Add each lane's drops during the drain
-  // An empty window leaves the lanes' counts of the line before, so those are not added. Each
-  // lane's count is taken into a register first, because the counts come from across the die.
+  // Sum the lanes' drops in two chains that meet in the middle
+  // Each stage lies beside its lane, so one sum runs along the strip under the lanes on each side
+  // instead of every lane's count. Each count is taken into a register first, because it comes
+  // late from across the lane boundary.
   always_ff @(posedge clk) begin
-    drop_count <= lane_drops[drop_lane[2:0] * 8 +: 8];
+    lane_counts <= lane_drops;
+    left_drops[0] <= {3'd0, lane_counts[0 +: 16]};
+    right_drops[0] <= {3'd0, lane_counts[(LANES - 1) * 16 +: 16]};
+    for (int stage = 1; stage < 4; stage++) begin
+      left_drops[stage] <= left_drops[stage - 1] + {3'd0, lane_counts[stage * 16 +: 16]};
+      right_drops[stage] <= right_drops[stage - 1] + {3'd0, lane_counts[(LANES - 1 - stage) * 16 +: 16]};
+    end
+    line_drops <= left_drops[3] + right_drops[3];
     sat_any <= |lane_sat;
   end
 
-  assign drop_sum = {1'b0, drops} + {9'd0, drop_count};
+  // Add the line's drops once the sums have settled in the drain
+  // An empty window leaves the lanes' counts of the line before, so those are not added.
+  assign drop_sum = {4'd0, drops} + {1'b0, line_drops};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_lane <= 4'd8;
+      drop_wait <= 4'd0;
       drop_add <= 1'b0;
-      drop_last <= 1'b0;
       drops <= 16'd0;
-      line_dropped <= 1'b0;
     end else begin
-      drop_add <= state != SEQ_WAIT && !drop_lane[3];
-      drop_last <= state != SEQ_WAIT && drop_lane == 4'd7;
+      drop_add <= state == SEQ_DRAIN && drop_wait == 4'd1;
       if (state == SEQ_WAIT) begin
-        drop_lane <= exposure != 20'd0 ? 4'd0 : 4'd8;
-        line_dropped <= 1'b0;
-      end else if (!drop_lane[3]) begin
-        drop_lane <= drop_lane + 4'd1;
+        drop_wait <= exposure != 20'd0 ? 4'd10 : 4'd0;
+      end else if (drop_wait != 4'd0) begin
+        drop_wait <= drop_wait - 4'd1;
       end
       if (drop_add) begin
-        drops <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
-        if (drop_count != 8'd0) begin
-          line_dropped <= 1'b1;
-        end
+        drops <= drop_sum[19:16] != 4'd0 ? 16'hFFFF : drop_sum[15:0];
       end
     end
   end
@@ -277,9 +281,9 @@ module line_seq
       end
       events[EVENT_LINE] <= coder_done;
       events[EVENT_CUT] <= coder_done && coder_cut;
-      events[EVENT_DROP] <= drop_last && (line_dropped || drop_count != 8'd0);
-      events[EVENT_SAT] <= drop_last && sat_any;
-      status_running <= (state != SEQ_CLEAR && state != SEQ_IDLE) || coder_active;
+      events[EVENT_DROP] <= drop_add && line_drops != 19'd0;
+      events[EVENT_SAT] <= drop_add && sat_any;
+      status_running <= (state != SEQ_CLEAR && state != SEQ_IDLE) || coder_start || coder_active;
       status_long <= all_on_b;
       status_ready <= state != SEQ_CLEAR;
     end

@@ -25,7 +25,6 @@ module out_fifo #(
   localparam int DEPTH = 1 << ADDRESS_BITS;
   localparam int POINTER_BITS = ADDRESS_BITS + 1;
 
-  logic                    pair_rst_n;
   logic                    write_rst_n;
   logic                    read_rst_n;
 
@@ -42,22 +41,24 @@ module out_fifo #(
   logic [POINTER_BITS-1:0] read_pointer_at_write;
   logic [POINTER_BITS-1:0] used;
 
-  // Reset both sides together
-  // Each side stays in reset until both domains are out, so the pointers always clear as a pair.
-  assign pair_rst_n = tdc_rst_n & rd_rst_n;
-
-  reset_sync u_write_reset (
-    .clk       (clk_write),
-    .rst_n_in  (pair_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (write_rst_n)
+  // Reset each side on its own clock
+  // A side asserts its own domain's reset at once and the other's on its clock, so its outputs change
+  // on its own edges. Each side's pointer chain is one flop longer than the reset's, so that the
+  // other side's cleared pointer arrives no sooner than the reset that covers it.
+  reset_join u_write_reset (
+    .clk         (clk_write),
+    .own_rst_n   (tdc_rst_n),
+    .other_rst_n (rd_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (write_rst_n)
   );
 
-  reset_sync u_read_reset (
-    .clk       (clk_read),
-    .rst_n_in  (pair_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (read_rst_n)
+  reset_join u_read_reset (
+    .clk         (clk_read),
+    .own_rst_n   (rd_rst_n),
+    .other_rst_n (tdc_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (read_rst_n)
   );
 
   assign write_reset = !write_rst_n;
@@ -84,7 +85,7 @@ module out_fifo #(
 
   // Count free entries from the read pointer as last seen
   for (genvar index = 0; index < POINTER_BITS; index++) begin : g_read_sync
-    sync_bit #(.STAGES(2)) u_sync (
+    sync_bit #(.STAGES(3)) u_sync (
       .clk (clk_write),
       .d   (read_gray[index]),
       .q   (read_gray_at_write[index])
@@ -110,7 +111,7 @@ module out_fifo #(
 
   // Read side
   for (genvar index = 0; index < POINTER_BITS; index++) begin : g_write_sync
-    sync_bit #(.STAGES(2)) u_sync (
+    sync_bit #(.STAGES(3)) u_sync (
       .clk (clk_read),
       .d   (write_gray[index]),
       .q   (write_gray_at_read[index])

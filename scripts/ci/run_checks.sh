@@ -54,9 +54,11 @@ lane_group() {
 }
 
 # The mutants that no port shows, answered by equivalence and property proofs (about nine minutes,
-# mostly on one core)
+# mostly on one core), then the reset-domain crossings of the top and the long run of the bench
 proof_group() {
   step mutant_proofs python3 tb/formal/mutant_proofs.py --out "$out/formal" --jobs 2
+  step rdc make --no-print-directory rdc RDC_DIR="$out/rdc"
+  step unbiased make --no-print-directory unbiased THREADS=2 LONG_BENCH_DIR="$out/long_bench"
 }
 
 top_group &
@@ -68,7 +70,7 @@ proof_pid=$!
 wait "$top_pid" "$lane_pid" "$proof_pid"
 
 # Sum up: every step that the script names must have a result
-expected="lock model signoff_hcmp signoff_hcmp_lane lane_place lane_gate lane_targets lane_early top_synth top_early mutant_proofs"
+expected="lock model signoff_hcmp signoff_hcmp_lane lane_place lane_gate lane_targets lane_early top_synth top_early mutant_proofs rdc unbiased"
 passed=0
 failed=0
 failures=()
