@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Up to placement, slack is at the slow corner with ideal clocks and parasitics estimated from placement, in the ``short`` and ``long`` modes. Routed rows give the sign-off's figures over all corners.
 
-The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` and ``hcmp_route_small.png`` come from top run 22, ``hcmp_lane_place.png`` and ``hcmp_lane_route.png`` from lane run 10, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
+The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` and ``hcmp_route_small.png`` come from top run 23, ``hcmp_lane_place.png`` and ``hcmp_lane_route.png`` from lane run 11, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
 
 .. list-table::
    :header-rows: 1
@@ -558,3 +558,18 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
    * - formal runs ``lane_21`` and ``bad_mask`` with the pixel harness's bank signals written from the pixel's header (``tb/formal/mutant_proofs.py --bad lane_21 bad_mask``)
      - 334dc1c with the harness change
      - 2 passed, 0 failed: ``lane_21`` PASS as expected (394 s), ``bad_mask`` FAIL as expected (364 s)
+   * - lane run 11: ``make LEVEL=hcmp_lane THREADS=8 finish lane-final-views`` in the checkout, then ``signoff run signoff/hcmp_lane.toml -j 6 --record`` (run record "Port faults of release 1.1")
+     - ed8d274
+     - SIGNOFF PASS, 28 passed: setup +79.6 ps at SS in ``short``, +271.6 ps in ``long``, hold +10.5 ps at FF, drop 1.37%, clock slew 25.5 ps at TT, 23,112 cells synthesized, 26,094 routed; final-targets 20 of 20 (utilization 54.0%), clock-check 18 of 18 (346.8 ps, 44.1 ps at SS), scan shift 8 of 8; its global route again with the groute script's new comment gave the same database
+   * - top run 23, first try: ``make LEVEL=hcmp THREADS=8 finish``, stopped at global route (run record "Port faults of release 1.1")
+     - ed8d274 with the drop counts through an 8:1 multiplexer
+     - global route ended with 2 overflow on M4 at x = 304.4 um under lane 4, among the sequencer's cells; stopped
+   * - top run 23, second try: the same, drop counts summed in chains from the lanes' pins
+     - ed8d274 with the chains unregistered at their inputs
+     - no overflow; last global route -150.6 ps at SS (``u_lane3/st_drops[0]`` into ``u_seq.left_drops[3][17]``); stopped in detailed routing
+   * - top run 23: ``make LEVEL=hcmp THREADS=8 finish`` in the checkout, then ``signoff run signoff/hcmp.toml -j 6 --record`` (run record "Port faults of release 1.1")
+     - ed8d274
+     - SIGNOFF FAIL, 27 passed, failed ``goals`` (die 105,012 um2 against at most 104,600 um2), open ``macros``: setup +31.3 ps at SS in ``short``, +211.3 ps in ``long``, hold +2.5 ps at FF, no pin over a slew or capacitance limit, clock slew 43.1 ps at TT, drop 0.761%, 23,930 cells, SLVT 9.8%, utilization 52.6%, 556.416 x 188.730 um; final-targets 35 of 35, scan shift top 8 of 8; ``make switch-dcd`` 7 passed, 1 failed (18.87 ps at SS, 41.7 ps derated against 40 ps)
+   * - CI (``.ci/run``) on a clean clone with an empty HOME, 8 cores beside the top's sign-off run
+     - e68ac0c
+     - 13 passed, 0 failed in 1,054 s

@@ -51,3 +51,44 @@ Layout
 ------
 
 The groute script's comment on the top's overflow, which no run has had since top run 20, now says that neither level allows congestion. The lane's global route was run again with the new comment on a copy of lane run 11's database and gave the same file (MD5 f4c00273519deca628924329a47718e0).
+
+.. list-table:: Sign-off runs (``signoff run ... -j 6 --record``)
+   :header-rows: 1
+
+   * - Figure
+     - Lane run 10 / top run 22 (334dc1c)
+     - Lane run 11 / top run 23 (ed8d274)
+   * - Lane verdict
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 28 passed
+   * - Lane setup at SS (``short``), hold at FF
+     - +18.8 ps, +10.9 ps
+     - +79.6 ps, +10.5 ps
+   * - Lane cells, synthesized and routed
+     - 23,172, 26,198
+     - 23,112, 26,094
+   * - Lane outline
+     - 69.120 x 169.020 um
+     - 69.120 x 169.560 um
+   * - Top verdict
+     - SIGNOFF OPEN, 29 passed, open ``macros``
+     - SIGNOFF FAIL, 27 passed, failed ``goals``, open ``macros``
+   * - Top setup at SS (``short``, ``long``), hold at FF
+     - +16.1 ps, +158.0 ps, +8.5 ps
+     - +31.3 ps, +211.3 ps, +2.5 ps
+   * - Top cells, synthesized and routed
+     - 16,103, 22,895
+     - 17,072, 23,930
+   * - Top outline and die area (goal at most 104,600 um2)
+     - 556.416 x 187.380 um, 104,261 um2
+     - 556.416 x 188.730 um, 105,012 um2
+   * - Drop, lane and top
+     - 1.36%, 0.785%
+     - 1.37%, 0.761%
+   * - Clock slew at TT, lane and top
+     - 26.7 ps, 44.7 ps
+     - 25.5 ps, 43.1 ps
+
+The top fails ``goals`` on its die area alone: 412 um2 (0.39%) over the goal. Both floorplans size the outline from the synthesized cells at their utilization targets, and the mended RTL has more cells in the lane (16-bit drop counts and the window count) and in the top (the drop sums), so the lane grew 0.54 um in height and the top's strip 0.81 um. Holding both outlines to release 1.1's heights needs a new layout of both levels, which did not fit in this session.
+
+The top's ECO left its hold at +2.5 ps at FF in ``long`` (``eco hcmp: hold round 2, 53 endpoints under 8 ps, no cell to slow``), against +8.5 ps in top run 22. ``make switch-dcd`` on these layouts finds 18.87 ps of distortion at SS on lane 3's path from ``clk_tdc_b`` (41.7 ps derated, budget 40 ps), against 17.0 ps (38.9 ps) on release 1.1, so it fails. ``make switch-sim-timed`` and ``switch-sim-timed-negative`` were not run on these layouts.

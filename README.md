@@ -7,33 +7,33 @@ It is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as eight
 
 ![Routed top with its eight lanes](runs/hcmp_route_small.png)
 
-Release 1.1 is commit 334dc1c. Its release run, `SIGNOFF_CLEAN=1 make signoff` on a clean clone of that commit alone on the machine, built lane run 10 and top run 22 again byte for byte (run record "Release 1.1 run"). Every figure below comes from that run unless its row names another.
+Release 1.1 is commit 334dc1c (run record "Release 1.1 run"). Commit ed8d274 mends five faults that release 1.1 had at its ports (run record "Port faults of release 1.1"), and lane run 11 and top run 23 lay it out from synthesis. Every figure below comes from those runs, their sign-off runs (`signoff run ... -j 6 --record`) and the project's checks on their layouts, at commit ed8d274, unless its row names another. They are not a release run.
 
 Targets
 -------
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Clock, lane | 1.0 GHz (`short`), 625 MHz (`long`) at SS | setup +18.8 ps (`short`), +271.1 ps (`long`); hold +10.9 ps at FF | release run (334dc1c) | met |
-| Clock, top | 1.0 GHz (`short`), 625 MHz (`long`) at SS | setup +16.1 ps (`short`), +158.0 ps (`long`); hold +8.5 ps at FF; `slack` 72 of 72 | release run (334dc1c) | met |
-| Lane cells | about 24,000 (limit 48,000) | 23,172 synthesized, 26,198 routed | release run (334dc1c) | met |
-| Top cells | about 17,000 (limit 34,000) | 16,103 synthesized, 22,895 routed | release run (334dc1c) | met |
-| Memories | 72 | 64 banks, 8 staging memories | release run (334dc1c) | met |
+| Clock, lane | 1.0 GHz (`short`), 625 MHz (`long`) at SS | setup +79.6 ps (`short`), +271.6 ps (`long`); hold +10.5 ps at FF | lane run 11 (ed8d274) | met |
+| Clock, top | 1.0 GHz (`short`), 625 MHz (`long`) at SS | setup +31.3 ps (`short`), +211.3 ps (`long`); hold +2.5 ps at FF (`long`); `slack` 72 of 72 | top run 23 (ed8d274) | met |
+| Lane cells | about 24,000 (limit 48,000) | 23,112 synthesized, 26,094 routed | lane run 11 (ed8d274) | met |
+| Top cells | about 17,000 (limit 34,000) | 17,072 synthesized, 23,930 routed | top run 23 (ed8d274) | met |
+| Memories | 72 | 64 banks, 8 staging memories | lane run 11, top run 23 (ed8d274) | met |
 | `PIXELS` | 6 to 8, planned 8 | 8 | RTL freeze (3b198ab) | met |
-| Sustained event rate | at least 0.99 events per pixel cycle | 0.999 (`test=workload`) | release run (334dc1c) | met |
-| Coverage | 90% of lines and branches | lane 99.4% and 99.2%, top 99.6% and 99.3% | release run (334dc1c) | met |
-| Mutants | 26 of 30 and 14 of 20 at each level | lane 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20; the 3 survivors answered by `make mutant-proofs` | release run (334dc1c) | met |
-| SLVT share | at most 32% of cells | lane 12.3%, top 12.6% (12.3% with its lanes) | release run (334dc1c) | met |
-| Utilization | 54% in lanes, 52% of the top's own area | lane 54.1%, top 52.9% | release run (334dc1c) | met |
-| Channels between lanes | at most 10 um | 0 um, the lanes abut | release run (334dc1c) | met |
-| Outline | about 3 : 1, held to 2.7 to 3.3 : 1 | 556.416 x 187.380 um (2.97 : 1); lanes 69.120 x 169.020 um | release run (334dc1c) | met |
-| Routing layers | lanes M1 to M6, top M1 to M7 | lane signals M2 to M5, top at M7 or below | release run (334dc1c) | met |
-| Top global route | no overflow | no overflow; 0 router markers | release run (334dc1c) | met |
+| Sustained event rate | at least 0.99 events per pixel cycle | 0.999 (`test=workload`) | lane run 11, top run 23 (ed8d274) | met |
+| Coverage | 90% of lines and branches | lane 99.5% and 99.2%, top 99.6% and 99.3% | lane run 11, top run 23 (ed8d274) | met |
+| Mutants | 26 of 30 and 14 of 20 at each level | lane 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | lane run 11, top run 23 (ed8d274) | met |
+| SLVT share | at most 32% of cells | lane 12.0%, top 9.8% (11.8% with its lanes) | lane run 11, top run 23 (ed8d274) | met |
+| Utilization | 54% in lanes, 52% of the top's own area | lane 54.0%, top 52.6% | lane run 11, top run 23 (ed8d274) | met |
+| Channels between lanes | at most 10 um | 0 um, the lanes abut | lane run 11, top run 23 (ed8d274) | met |
+| Outline | about 3 : 1, held to 2.7 to 3.3 : 1; die area at most 104,600 um2 (goal in the locked limits) | 556.416 x 188.730 um (2.95 : 1), 105,012 um2; lanes 69.120 x 169.560 um | lane run 11, top run 23 (ed8d274) | not met: 412 um2 (0.39%) over the area goal |
+| Routing layers | lanes M1 to M6, top M1 to M7 | lane signals M2 to M5, top at M7 or below | lane run 11, top run 23 (ed8d274) | met |
+| Top global route | no overflow | no overflow; 0 router markers | top run 23 (ed8d274) | met |
 | Insertion delay, skew | at most 600 ps and 100 ps | whole block 508.5 ps and 56.6 ps at SS in `short`; lane alone 351.8 ps and 40.3 ps | release run (334dc1c) | met |
-| Clock slew | 60 ps at TT | lane 26.7 ps, top 44.7 ps | release run (334dc1c) | met |
-| Static IR drop | 3% per rail (2% lane, 1% top) | lane 1.36%, top 0.785% | release run (334dc1c) | met |
-| Slew and capacitance | the cells' limits and the lanes' input limits | none over at either level, nor flat | release run (334dc1c) | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes; LVS passed at both levels | release run (334dc1c) | met |
+| Clock slew | 60 ps at TT | lane 25.5 ps, top 43.1 ps | lane run 11, top run 23 (ed8d274) | met |
+| Static IR drop | 3% per rail (2% lane, 1% top) | lane 1.37%, top 0.761% | lane run 11, top run 23 (ed8d274) | met |
+| Slew and capacitance | the cells' limits and the lanes' input limits | none over at either level (`electrical` passed) | lane run 11, top run 23 (ed8d274) | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes; LVS passed at both levels | lane run 11, top run 23 (ed8d274) | met |
 | Scan shift simulation | every chain, both levels and flat | lane 8 of 8, top 8 of 8, flat 72 of 72 | release run (334dc1c) | met |
 | Four-state simulation | no control output unknown after reset | 16 of 16 | release run (334dc1c) | met |
 | Flat timing | both levels in one timer, each mode and corner | 126 of 126: setup +14.9 ps at SS, hold +8.5 ps at FF | release run (334dc1c) | met |
@@ -42,16 +42,19 @@ Targets
 Status
 ------
 
-Closed: `hcmp_lane` is signed off (SIGNOFF PASS, 29 checks, and `signoff run --release` gives SIGNOFF PASS too). `hcmp` gives SIGNOFF OPEN with nothing open but `macros`, the tool's row (29 passed); `signoff run --release` fails it on that row alone (SIGNOFF FAIL, 29 passed, failed: macros). Every stage of both levels gives the same database from the same files at `THREADS=8` (run record "Placement repeats"), and the release run reproduced the repeat record's checksums. Every project check passed on the release layouts; the clock-switch target stays unmet (below).
+Closed: `hcmp_lane` is signed off on lane run 11 (SIGNOFF PASS, 28 passed). The five port faults of release 1.1 are mended at their causes, each with a test that fails on 334dc1c and passes on ed8d274 (run record "Port faults of release 1.1"): `make unbiased` (the random bits), `make rdc` (reset-domain crossings), and the `rescan` and `registers` runs of the bench (`DROPS` over 255 from one lane, `STATUS.SYNC`, `STATUS.RUNNING`). CI of the code at commit e68ac0c passed 13 of 13 steps in 1,054 s.
 
 Open:
 
-* `hcmp:macros` (`tool:` row): the tool compares bounding boxes and counts each staging memory in its lane's notch as an overlap (8); tried again on the release layouts with signoff 1.6d. `flow/place/check_overlap.tcl` on the notched outlines finds 0 overlaps. The top can therefore pass no release bar.
-* Clock switch: no switch makes a short pulse, but the steady low phase at the lane multiplexers is 483 ps at SS against 500 ps (17 ps short), since the trees delay falling edges up to 17.0 ps more than rising ones, 9.5 to 11.7 ps of it in the top's buffers between each clock pin and a lane's port. The trees rebuilt for lane run 10 and top runs 20 to 22 kept their structure, so the distortion was not reduced at its cause (run record "Release 1.1 run").
-* Thin margins: top setup +16.1 ps at SS (pixel inputs into lane 3 behind the hold cells stepped at global route; +30.7 ps in top run 20 without them), top hold +8.5 ps at FF, lane setup +18.8 ps.
-* The ECO on the routed database checks slew at SS alone; the tree stage's split of spread nets guards the nets whose wire gives most of the slew, but is no check. Its hold sessions swap flavours only.
-* The top's sign-off rests on the lanes' Liberty views, and both levels on typical-only memory models, so their figures are estimates; flat timing and the top's hand-off views read the lanes' netlists and parasitics.
-* `duplicates` lists 113 pairs, most in the frozen RTL and the testbench; `flow/cts/start.tcl` has the shape of the placement stage's first eight lines, left since changing `flow/place/place.tcl` would place both levels again.
+* `hcmp` gives SIGNOFF FAIL on top run 23 (27 passed, failed `goals`, open `macros`): the die is 105,012 um2 against the goal of at most 104,600 um2 in the locked limits. The lane grew from 169.020 um to 169.560 um in height and the top's strip by 0.81 um, since both floorplans size the outline from their cells at the utilization targets, and the mended RTL has more cells (16-bit drop counts, the window count, the drop sums). Holding both outlines to release 1.1's heights, inside the utilization bands, needs another layout of both levels. The top is therefore not at release 1.1's verdict.
+* `hcmp:macros` (`tool:` row): the tool compares bounding boxes and counts each staging memory in its lane's notch as an overlap (8); tried again on top run 23 with signoff 1.6d. `flow/place/check_overlap.tcl` on the notched outlines finds 0 overlaps. The top can therefore pass no release bar.
+* Clock switch: `make switch-dcd` fails on top run 23 (7 passed, 1 failed): the trees delay falling edges up to 18.87 ps more than rising ones at SS (u_lane3 from `clk_tdc_b`), 41.7 ps derated against the 40 ps budget (38.9 ps on release 1.1). The distortion was not reduced at its cause. `make switch-sim-timed` and `switch-sim-timed-negative` were not run on these layouts.
+* Thin margins: top hold +2.5 ps at FF in `long` (the ECO's hold rounds aim at 8 ps and left 48 endpoints under it), top setup +31.3 ps; whole-block skew 92.7 ps at SS in `short` against 100 ps.
+* The reset-domain check judges flops that some reset clears; 3,508 data flops that no reset clears are not judged, and Gray coding across a reset rests on the pointer chains' lengths alone. The long statistical run uses the kit cells' functions written in `tb/cells.sv`, not the sign-off command's models.
+* The coder-pace bounds in the interface (plane load of 7 cycles, an empty line in at most 3,600 cycles) are derived from the coder's RTL and were not measured.
+* The ECO on the routed database checks slew at SS alone; its hold sessions swap flavours only.
+* The top's sign-off rests on the lanes' Liberty views, and both levels on typical-only memory models, so their figures are estimates.
+* `duplicates` lists `rtl/lib/reset_join.sv` against `rtl/lib/reset_sync.sv` (shape), besides the pairs listed at release 1.1; building one from the other would change the lane's netlist.
 
 Changes since release 1.0 (commit 1cf44ab, lane run 9 and top run 16): the lane's timing views carry slew limits on their inputs; placement mirrors cells in a fixed order, so every stage repeats; the tree stage splits nets of over 64 sinks and spread nets of 32 to 64; the pixel inputs' hold is repaired apart at global route; the switch simulation holds one fixed duty-cycle distortion budget of the specification; `make signoff` runs independent steps side by side; the trial flow is gone. The top's sign-off went from SIGNOFF FAIL (`electrical`) to SIGNOFF OPEN with `macros` alone. The history is in `runs/` (run table `runs/index.rst`).
 
@@ -66,7 +69,7 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the lock comparison, the reference model's self-checks, each level's `signoff run --only lock,design,bench,coverage,mutants`, the lane's flow through placement with `signoff run --early` at both levels, and the mutant proofs, and ends with a line `N passed, N failed`. It took 988 s on 8 cores of an otherwise idle machine from a clean clone with an empty HOME (commit 27a8af8).
+It runs the lock comparison, the reference model's self-checks, each level's `signoff run --only lock,design,bench,coverage,mutants`, the lane's flow through placement with `signoff run --early` at both levels, the mutant proofs, the reset-domain check of the top's RTL (`make rdc`) and the long run of the bench (`make unbiased`), and ends with a line `N passed, N failed`. It took 1,054 s on 8 cores beside the top's sign-off run, from a clean clone with an empty HOME (commit e68ac0c).
 
 | Target | Result |
 |---|---|
@@ -77,6 +80,7 @@ It runs the lock comparison, the reference model's self-checks, each level's `si
 | `make switch-sim`, `scan-sim`, `xcheck`, `switch-dcd` | clock-switch, scan shift and four-state simulations; the trees' duty-cycle distortion |
 | `make switch-sim-timed`, `switch-sim-timed-negative` | the clock-switch simulation with SDF at SS and FF, and the netlist faults that its assertions must catch (outside CI, hours) |
 | `make mutant-proofs` | the formal runs that answer the three mutants no port shows |
+| `make rdc`, `make unbiased` | reset-domain crossings of the top's RTL; the bench's statistical run of the random bits with `SEED` unchanged |
 | `make handoff`, `handoff-check HANDOFF_DIR=...` | the hand-off views of both levels, and the check of a received hand-off |
 
 Hand-off views
