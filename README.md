@@ -29,15 +29,15 @@ Targets
 | Outline | about 3 : 1, held to 2.7 to 3.3 : 1; die area at most 104,600 um2 (goal in the locked limits) | 556.416 x 188.730 um (2.95 : 1), 105,012 um2; lanes 69.120 x 169.560 um | lane run 11, top run 23 (ed8d274) | not met: 412 um2 (0.39%) over the area goal |
 | Routing layers | lanes M1 to M6, top M1 to M7 | lane signals M2 to M5, top at M7 or below | lane run 11, top run 23 (ed8d274) | met |
 | Top global route | no overflow | no overflow; 0 router markers | top run 23 (ed8d274) | met |
-| Insertion delay, skew | at most 600 ps and 100 ps | whole block 508.5 ps and 56.6 ps at SS in `short`; lane alone 351.8 ps and 40.3 ps | release run (334dc1c) | met |
+| Insertion delay, skew | at most 600 ps and 100 ps | whole block 499.4 ps and 92.7 ps at SS in `short`, 510.8 ps and 108.3 ps in `long` (`u_seq.exposure[12]` at 402.5 ps); lane alone 346.8 ps and 44.1 ps | lane run 11, top run 23 (ed8d274) | not met: skew 8.3 ps over in `long` |
 | Clock slew | 60 ps at TT | lane 25.5 ps, top 43.1 ps | lane run 11, top run 23 (ed8d274) | met |
 | Static IR drop | 3% per rail (2% lane, 1% top) | lane 1.37%, top 0.761% | lane run 11, top run 23 (ed8d274) | met |
 | Slew and capacitance | the cells' limits and the lanes' input limits | none over at either level (`electrical` passed) | lane run 11, top run 23 (ed8d274) | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes; LVS passed at both levels | lane run 11, top run 23 (ed8d274) | met |
-| Scan shift simulation | every chain, both levels and flat | lane 8 of 8, top 8 of 8, flat 72 of 72 | release run (334dc1c) | met |
-| Four-state simulation | no control output unknown after reset | 16 of 16 | release run (334dc1c) | met |
-| Flat timing | both levels in one timer, each mode and corner | 126 of 126: setup +14.9 ps at SS, hold +8.5 ps at FF | release run (334dc1c) | met |
-| Clock-switch simulation | no pulse under 500 ps, settled in 8 slow cycles | shortest phase 483 ps at SS (488 ps at FF) against 500 ps, short by 17 ps from the clock trees' duty-cycle distortion (17.0 ps, 38.9 ps derated, budget 40 ps); no pulse made by a switch; settled within 9.384 ns | `make switch-sim-timed` on the release run (334dc1c) | not met |
+| Scan shift simulation | every chain, both levels and flat | lane 8 of 8, top 8 of 8; flat: see Open | lane run 11, top run 23 (ed8d274) | lane and top met |
+| Four-state simulation | no control output unknown after reset | 16 of 16 | lane run 11, top run 23 (ed8d274) | met |
+| Flat timing | both levels in one timer, each mode and corner | 126 of 126: setup +17.7 ps at SS, hold +8.3 ps at FF | lane run 11, top run 23 (ed8d274) | met |
+| Clock-switch simulation | no pulse under 500 ps, settled in 8 slow cycles | untimed simulation: see Open; distortion of the trees 18.87 ps at SS, 41.7 ps derated against the 40 ps budget (`make switch-dcd` fails); the timed simulation was not run on these layouts (483 ps at SS on release 1.1) | lane run 11, top run 23 (ed8d274) | not met |
 
 Status
 ------
@@ -49,12 +49,15 @@ Open:
 * `hcmp` gives SIGNOFF FAIL on top run 23 (27 passed, failed `goals`, open `macros`): the die is 105,012 um2 against the goal of at most 104,600 um2 in the locked limits. The lane grew from 169.020 um to 169.560 um in height and the top's strip by 0.81 um, since both floorplans size the outline from their cells at the utilization targets, and the mended RTL has more cells (16-bit drop counts, the window count, the drop sums). Holding both outlines to release 1.1's heights, inside the utilization bands, needs another layout of both levels. The top is therefore not at release 1.1's verdict.
 * `hcmp:macros` (`tool:` row): the tool compares bounding boxes and counts each staging memory in its lane's notch as an overlap (8); tried again on top run 23 with signoff 1.6d. `flow/place/check_overlap.tcl` on the notched outlines finds 0 overlaps. The top can therefore pass no release bar.
 * Clock switch: `make switch-dcd` fails on top run 23 (7 passed, 1 failed): the trees delay falling edges up to 18.87 ps more than rising ones at SS (u_lane3 from `clk_tdc_b`), 41.7 ps derated against the 40 ps budget (38.9 ps on release 1.1). The distortion was not reduced at its cause. `make switch-sim-timed` and `switch-sim-timed-negative` were not run on these layouts.
-* Thin margins: top hold +2.5 ps at FF in `long` (the ECO's hold rounds aim at 8 ps and left 48 endpoints under it), top setup +31.3 ps; whole-block skew 92.7 ps at SS in `short` against 100 ps.
+* Clock skew: `make LEVEL=hcmp clock-check` fails on top run 23 (17 passed, 1 failed): the whole block's skew is 108.3 ps at SS in `long` against 100 ps, from the sequencer's `exposure` flops at 402.5 ps to lane 3's at 510.8 ps (92.7 ps in `short`; 56.6 ps on release 1.1). It was not mended in this session.
+* Thin margins: top hold +2.5 ps at FF in `long` (the ECO's hold rounds aim at 8 ps and left 48 endpoints under it), top setup +31.3 ps; and flat hold +8.3 ps at FF.
 * The reset-domain check judges flops that some reset clears; 3,508 data flops that no reset clears are not judged, and Gray coding across a reset rests on the pointer chains' lengths alone. The long statistical run uses the kit cells' functions written in `tb/cells.sv`, not the sign-off command's models.
 * The coder-pace bounds in the interface (plane load of 7 cycles, an empty line in at most 3,600 cycles) are derived from the coder's RTL and were not measured.
 * The ECO on the routed database checks slew at SS alone; its hold sessions swap flavours only.
 * The top's sign-off rests on the lanes' Liberty views, and both levels on typical-only memory models, so their figures are estimates.
 * `duplicates` lists `rtl/lib/reset_join.sv` against `rtl/lib/reset_sync.sv` (shape), besides the pairs listed at release 1.1; building one from the other would change the lane's netlist.
+
+Changes since release 1.1 (commit 334dc1c): the lanes load their random generators with a count of the windows since the TDC reset; the output queue and the settings transfer take each other domain's reset through two flops on their own clocks; `st_drops` is 16 bits and the top sums the eight counts in two registered chains; `STATUS.SYNC` and `STATUS.RUNNING` cover the cycles that they missed; the interface, lane partition and integration notes state the resulting behaviour; `make rdc` and `make unbiased` join CI.
 
 Changes since release 1.0 (commit 1cf44ab, lane run 9 and top run 16): the lane's timing views carry slew limits on their inputs; placement mirrors cells in a fixed order, so every stage repeats; the tree stage splits nets of over 64 sinks and spread nets of 32 to 64; the pixel inputs' hold is repaired apart at global route; the switch simulation holds one fixed duty-cycle distortion budget of the specification; `make signoff` runs independent steps side by side; the trial flow is gone. The top's sign-off went from SIGNOFF FAIL (`electrical`) to SIGNOFF OPEN with `macros` alone. The history is in `runs/` (run table `runs/index.rst`).
 
