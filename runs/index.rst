@@ -575,7 +575,7 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
      - 13 passed, 0 failed in 1,054 s
    * - project checks on lane run 11 and top run 23, side by side after the sign-off runs
      - ed8d274
-     - clock-check top 17 passed, 1 failed (skew 108.3 ps at SS in ``long``, 92.7 ps in ``short``; insertion 499.4 ps); flat timing 126 of 126 (setup +17.7 ps at SS, hold +8.3 ps at FF); xcheck 16 of 16; switch-sim 6 of 6 (shortest phase 0.500 ns, settled within 9.246 ns); scan shift top 8 of 8; flat scan shift and ``make handoff`` not finished by the close of the session
+     - clock-check top 17 passed, 1 failed (skew 108.3 ps at SS in ``long``, 92.7 ps in ``short``; insertion 499.4 ps); flat timing 126 of 126 (setup +17.7 ps at SS, hold +8.3 ps at FF); xcheck 16 of 16; switch-sim 6 of 6 (shortest phase 0.500 ns, settled within 9.246 ns); scan shift top 8 of 8, flat 72 of 72 (2,770 s); ``make handoff HANDOFF_JOBS=3 THREADS=1`` 280 passed, 0 failed (2,021 s)
    * - CI (``.ci/run``) on a clean clone with an empty HOME, 8 cores beside the project's checks
      - 9833cf9
      - 13 passed, 0 failed in 1,156 s

@@ -34,7 +34,7 @@ Targets
 | Static IR drop | 3% per rail (2% lane, 1% top) | lane 1.37%, top 0.761% | lane run 11, top run 23 (ed8d274) | met |
 | Slew and capacitance | the cells' limits and the lanes' input limits | none over at either level (`electrical` passed) | lane run 11, top run 23 (ed8d274) | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes; LVS passed at both levels | lane run 11, top run 23 (ed8d274) | met |
-| Scan shift simulation | every chain, both levels and flat | lane 8 of 8, top 8 of 8; flat started and not finished when this README was written | lane run 11, top run 23 (ed8d274) | lane and top met |
+| Scan shift simulation | every chain, both levels and flat | lane 8 of 8, top 8 of 8, flat 72 of 72 | lane run 11, top run 23 (ed8d274) | met |
 | Four-state simulation | no control output unknown after reset | 16 of 16 | lane run 11, top run 23 (ed8d274) | met |
 | Flat timing | both levels in one timer, each mode and corner | 126 of 126: setup +17.7 ps at SS, hold +8.3 ps at FF | lane run 11, top run 23 (ed8d274) | met |
 | Clock-switch simulation | no pulse under 500 ps, settled in 8 slow cycles | untimed simulation of the final netlists 6 of 6 (shortest phase 0.500 ns, settled within 9.246 ns, no pulse made by a switch); distortion of the trees 18.87 ps at SS, 41.7 ps derated against the 40 ps budget (`make switch-dcd` fails); the timed simulation was not run on these layouts (483 ps at SS on release 1.1) | lane run 11, top run 23 (ed8d274) | not met |
@@ -48,7 +48,7 @@ Open:
 
 * `hcmp` gives SIGNOFF FAIL on top run 23 (27 passed, failed `goals`, open `macros`): the die is 105,012 um2 against the goal of at most 104,600 um2 in the locked limits. The lane grew from 169.020 um to 169.560 um in height and the top's strip by 0.81 um, since both floorplans size the outline from their cells at the utilization targets, and the mended RTL has more cells (16-bit drop counts, the window count, the drop sums). Holding both outlines to release 1.1's heights, inside the utilization bands, needs another layout of both levels. The top is therefore not at release 1.1's verdict.
 * `hcmp:macros` (`tool:` row): the tool compares bounding boxes and counts each staging memory in its lane's notch as an overlap (8); tried again on top run 23 with signoff 1.6d. `flow/place/check_overlap.tcl` on the notched outlines finds 0 overlaps. The top can therefore pass no release bar.
-* Clock switch: `make switch-dcd` fails on top run 23 (7 passed, 1 failed): the trees delay falling edges up to 18.87 ps more than rising ones at SS (u_lane3 from `clk_tdc_b`), 41.7 ps derated against the 40 ps budget (38.9 ps on release 1.1). The distortion was not reduced at its cause. `make switch-sim-timed` and `switch-sim-timed-negative` were not run on these layouts, nor was `signoff run --release`, and the flat scan shift simulation and `make handoff` had not finished when this README was written.
+* Clock switch: `make switch-dcd` fails on top run 23 (7 passed, 1 failed): the trees delay falling edges up to 18.87 ps more than rising ones at SS (u_lane3 from `clk_tdc_b`), 41.7 ps derated against the 40 ps budget (38.9 ps on release 1.1). The distortion was not reduced at its cause. `make switch-sim-timed` and `switch-sim-timed-negative` were not run on these layouts, nor was `signoff run --release`.
 * Clock skew: `make LEVEL=hcmp clock-check` fails on top run 23 (17 passed, 1 failed): the whole block's skew is 108.3 ps at SS in `long` against 100 ps, from the sequencer's `exposure` flops at 402.5 ps to lane 3's at 510.8 ps (92.7 ps in `short`; 56.6 ps on release 1.1). It was not mended in this session.
 * Thin margins: top hold +2.5 ps at FF in `long` (the ECO's hold rounds aim at 8 ps and left 48 endpoints under it), top setup +31.3 ps; and flat hold +8.3 ps at FF.
 * The reset-domain check judges flops that some reset clears; 3,508 data flops that no reset clears are not judged, and Gray coding across a reset rests on the pointer chains' lengths alone. The long statistical run uses the kit cells' functions written in `tb/cells.sv`, not the sign-off command's models.
@@ -89,7 +89,7 @@ It runs the lock comparison, the reference model's self-checks, each level's `si
 Hand-off views
 --------------
 
-`make handoff` writes into `build/handoff/hcmp/` and `build/handoff/hcmp_lane/` the GDS, LEF abstract, Liberty at SS, TT and FF (the top's one per mode and corner), the netlists with and without supplies, SPEF per corner, and SDC per mode and corner with the clock insertion at each pin; `build/handoff/manifest.tsv` lists each file with its checksum. On the release run it gave 280 passed, 0 failed (manifest checksums in run record "Release 1.1 run"). `doc/integration.rst` is the integrator's guide to that hand-off. None of these files is committed.
+`make handoff` writes into `build/handoff/hcmp/` and `build/handoff/hcmp_lane/` the GDS, LEF abstract, Liberty at SS, TT and FF (the top's one per mode and corner), the netlists with and without supplies, SPEF per corner, and SDC per mode and corner with the clock insertion at each pin; `build/handoff/manifest.tsv` lists each file with its checksum. On the release run it gave 280 passed, 0 failed (manifest checksums in run record "Release 1.1 run"). On top run 23 and lane run 11 it gave 280 passed, 0 failed in 2,021 s; the manifest's checksums are those of release 1.1's run record only for that release. `doc/integration.rst` is the integrator's guide to that hand-off. None of these files is committed.
 
 What you need
 -------------
