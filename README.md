@@ -89,7 +89,7 @@ It runs the lock comparison, the reference model's self-checks, each level's `si
 Hand-off views
 --------------
 
-`make handoff` writes into `build/handoff/hcmp/` and `build/handoff/hcmp_lane/` the GDS, LEF abstract, Liberty at SS, TT and FF (the top's one per mode and corner), the netlists with and without supplies, SPEF per corner, and SDC per mode and corner with the clock insertion at each pin; `build/handoff/manifest.tsv` lists each file with its checksum. On the release run it gave 280 passed, 0 failed (manifest checksums in run record "Release 1.1 run"). On top run 23 and lane run 11 it gave 280 passed, 0 failed in 2,021 s; the manifest's checksums are those of release 1.1's run record only for that release. `doc/integration.rst` is the integrator's guide to that hand-off. None of these files is committed.
+`make handoff` writes into `build/handoff/hcmp/` and `build/handoff/hcmp_lane/` the GDS, LEF abstract, Liberty at SS, TT and FF (the top's one per mode and corner), the netlists with and without supplies, SPEF per corner, and SDC per mode and corner with the clock insertion at each pin; `build/handoff/manifest.tsv` lists each file with its checksum. On top run 23 and lane run 11 it gave 280 passed, 0 failed in 2,021 s. The checksums of release 1.1's hand-off are in run record "Release 1.1 run"; those of this one were not recorded. `doc/integration.rst` is the integrator's guide to that hand-off. None of these files is committed.
 
 What you need
 -------------
