@@ -441,6 +441,44 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
 }
 
+# Delay the early leaves
+# Inside one tap's tree the builder put a few clock gates and leaf buffers a level higher than the
+# rest. In top run 23 the flops behind two of u_coder's gate copies, a u_queue gate and one leaf
+# buffer of u_seq arrived about 26 ps before the mean of the top's TDC flops in this estimate and
+# up to 43 ps before it at sign-off, and they set the block's skew (108.3 ps at SS in long, against
+# 100). Each leaf whose flops arrive more than LEAF_EARLY ps before that mean, taken once before any
+# delay, gets a delay buffer at its input, one a round. The mean itself moves by a fraction of a ps,
+# so the pixel inputs' budgets, which count from it, stay where they were.
+set leaf_pins [dict create]
+foreach pin [get_pins -of_objects [all_registers -clock clk_tdc] -filter "is_clock == 1"] {
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver ne "" && ![regexp {^(top_tdc_|trunk_|port_buffer)} [[$driver getInst] getName]]} {
+    dict lappend leaf_pins [$driver getInst] [get_full_name $pin]
+  }
+}
+set leaf_mean [mean_arrival [concat {*}[dict values $leaf_pins]]]
+set leaf_delays 0
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  dict for {leaf pins} $leaf_pins {
+    if {$leaf_mean - [mean_arrival $pins] <= $::env(LEAF_EARLY)} {
+      continue
+    }
+    set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
+    lassign [$leaf getLocation] x y
+    insert_buffer -buffer_cell $::env(DELAY_BUFFER) -net [[$input getNet] getName] -load_pins [list [pin_name $input]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name leaf_delay_${leaf_delays}
+    incr leaf_delays
+    incr added
+  }
+  puts [format "== cts %s: top's TDC flops at %.1f ps, %d early leaves delayed" $level $leaf_mean $added]
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Find the lanes' mean internal latency at the slow corner
 # The view gives the earliest and latest clock tree paths alone. The top's flops are matched to the
 # mean, which the view writer puts beside the view, so that the pixel ports' budgets, measured from

@@ -68,11 +68,12 @@ if {$notch_width < $memory_width + 4.3} {
 set grid_x 0.432
 set lane_pitch [expr {ceil(($lane_width + $::env(TOP_CHANNEL)) / $grid_x) * $grid_x}]
 set channel [expr {$lane_pitch - $lane_width}]
-set margin [expr {4 * $grid_x}]
+set margin $grid_x
 set die_width [expr {2 * $margin + ($lane_count - 1) * $lane_pitch + $lane_width}]
-# The core's west and east edges are those of the outer lanes. With the core 0.216 um inside the
-# die, pdngen left an M6 channel between the core's edge and lane 0's staging memory that it could
-# not repair (PDN-0179).
+# The core's west and east edges are those of the outer lanes, one grid step inside the die. With
+# the core 0.216 um inside the die, pdngen left an M6 channel between the core's edge and lane 0's
+# staging memory that it could not repair (PDN-0179). Four grid steps, as before, put the die of
+# top run 23 at 105,012 um2, over the outline's goal of 104,600 um2.
 set inset_x $margin
 set core_width [expr {$die_width - 2 * $inset_x}]
 

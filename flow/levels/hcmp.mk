@@ -29,6 +29,10 @@ MATCH_TOLERANCE_hcmp := 15
 MATCH_OFFSET_hcmp := 25
 # A top clock gate with more flops than this is copied, one copy for each group of flops.
 GATE_FLOPS_hcmp := 16
+# A leaf of the top's TDC tree whose flops arrive more than this many ps before the mean of the
+# top's TDC flops at the slow corner is delayed.
+LEAF_EARLY_hcmp := 20
+export LEAF_EARLY = $(LEAF_EARLY_$(LEVEL))
 # Nets of 32 to 64 sinks spread over this many um or more give their farther half to a buffer
 # (see flow/cts/top.tcl).
 SPREAD_SPAN_hcmp := 50
