@@ -80,6 +80,8 @@ Every signal pin is a shape on M5 at the die's north or south edge. Each pixel p
    * - signal pin shape
      - 0.024 x 0.24 um on M5
 
+The layouts after release 1.1 differ. In lane run 11 the lane is 169.560 um high, and in top run 24 the die is 553.824 x 188.730 um with lane *i* at x = 0.432 + 69.12 *i* um and y = 17.01 um, so every pin below lies 1.296 um further west.
+
 .. list-table:: Pin positions, x from the die's west edge (release 1.1, the same as top runs 14 to 22)
    :header-rows: 1
 

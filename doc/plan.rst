@@ -142,7 +142,7 @@ The coder reads the staging memories through two read chains along the south str
 
 The staging memory (``fakeram_256x64``) is 16.72 um wide and 42.0 um high. A FinFET process allows a macro to be mirrored or turned by 180 degrees, never by 90, so the memory stands upright. Each lane therefore has a notch in its south-west corner, 21.06 um wide and 43.2 um high, in which its memory stands, mirrored so that its pins face east toward its staging write, and 0.24 um clear of the notch's west edge, which is the next lane's east edge. The memory stands wholly above the south strip, so that the strip's wires pass under it on every layer; in top run 12, with the memory's lower part in the strip (a notch of 31.05 um), each memory's column blocked M1 to M4 across the strip and global routing overflowed (``runs/top_strip.rst``). The notch leaves a gap of 4.1 um beside the memory, in which its 139 signal pins come down on M3 and M5 (the staging memory trial in ``runs/``).
 
-The lane is 69.12 um wide, a multiple of the top's 0.432 um grid, and its height follows from 54% after routing over the notched core. The die width is then eight lanes and two end margins of 1.728 um, and the south strip is as high as the top's 52% asks. In top run 13 the strip needed 16.2 um for its crossings (up to 764 nets at one column), where 52% gave 10.53 um, because 2,800 um2 of the top's own area lay in seven 2.16 um channels that held no cells. With the lanes abutted, 52% gives a strip of 58 rows (15.66 um), so the strip's crossings keep nearly the room that they had. The top's cells are taken as 1.25 times their synthesized area after routing, as in top run 13. Should the strip's global route overflow at 58 rows, 60 rows (16.2 um) still meet the die's goal (556.42 x 187.92 um, 104,562 um2) at 51.1%.
+The lane is 69.12 um wide, a multiple of the top's 0.432 um grid, and its height follows from 54% after routing over the notched core. The die width is then eight lanes and two end margins of 0.432 um, one step of the grid, and the south strip is as high as the top's 52% asks. In top run 13 the strip needed 16.2 um for its crossings (up to 764 nets at one column), where 52% gave 10.53 um, because 2,800 um2 of the top's own area lay in seven 2.16 um channels that held no cells. With the lanes abutted, 52% gives a strip of 58 rows (15.66 um), so the strip's crossings keep nearly the room that they had. The top's cells are taken as 1.25 times their synthesized area after routing, as in top run 13. With the cells that the mended RTL of ed8d274 adds (16-bit drop counts and their sums, the window count), the lane takes 624 rows (169.56 um) and the strip 61 rows (16.47 um), and the die stays under its goal only with the narrower end margins: 553.82 x 188.73 um, 104,523 um2, where margins of 1.728 um gave 105,012 um2 (top run 23). The lane cannot be lower than 169.02 um, where its banks stand 2.09 um apart, since one row less leaves them under the 2.0 um that the floorplan requires.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -162,7 +162,7 @@ The lane is 69.12 um wide, a multiple of the top's 0.432 um grid, and its height
    * - Top's own area at 52%
      - about 16,830 um2: the 15.66 um south strip, the 1.62 um north strip and the eight notches
    * - Die
-     - 556.42 x 187.38 um (104,260 um2, goal 104,600 um2; 2.97 : 1): lanes 169.02 um, south strip 15.66 um, north strip 1.62 um, and 0.54 um of core margin at each edge
+     - 553.82 x 188.73 um (104,523 um2, goal 104,600 um2; 2.93 : 1): lanes 169.56 um, south strip 16.47 um, north strip 1.62 um, 0.54 um of core margin at the north and south edges and 0.432 um at the east and west edges (top run 24; 556.42 x 187.38 um at release 1.1)
 
 The lane was 63.07 x 185.22 um in lane run 8, with 2.16 um channels between lanes, and the die 523.15 x 204.12 um (2.56 : 1, 106,786 um2).
 

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Up to placement, slack is at the slow corner with ideal clocks and parasitics estimated from placement, in the ``short`` and ``long`` modes. Routed rows give the sign-off's figures over all corners.
 
-The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` and ``hcmp_route_small.png`` come from top run 23, ``hcmp_lane_place.png`` and ``hcmp_lane_route.png`` from lane run 11, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
+The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` and ``hcmp_route_small.png`` come from top run 24, ``hcmp_lane_place.png`` and ``hcmp_lane_route.png`` from lane run 11, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
 
 .. list-table::
    :header-rows: 1
@@ -579,3 +579,27 @@ The layout pictures are generated files. ``hcmp_place.png``, ``hcmp_route.png`` 
    * - CI (``.ci/run``) on a clean clone with an empty HOME, 8 cores beside the project's checks
      - 9833cf9
      - 13 passed, 0 failed in 1,156 s
+   * - ``signoff run signoff/hcmp.toml --only macros`` on top run 23's layout with signoff 1.6d
+     - 8a40750
+     - OPEN, 10 of 11 items passed: the same 8 overlaps of the staging memories with their lanes' bounding boxes
+   * - top run 24, first try: ``make LEVEL=hcmp THREADS=8 finish`` with end margins of 0.432 um, inverter pairs in the lane trunks, early leaves delayed at 10 ps and the top's root delayed to its nearest buffer (run record "Top outline and skew: top run 24")
+     - cb9a132 with those changes
+     - die 553.824 x 188.730 um; stopped at global route: 576 pixel inputs under the 15 ps hold margin at FF, 87 left at -6.9 ps
+   * - top run 24, second try: the same with the root matched as before
+     - cb9a132 with those changes
+     - 79 pixel inputs left at -6.5 ps, last global route -43.9 ps at SS (TNS -6,934 ps); stopped in detailed routing
+   * - scratch try on cores 0-6: buffers in the trunks, early leaves delayed at 10 ps
+     - cb9a132 with that change
+     - 72 pixel inputs left at -3.1 ps, last global route -91.0 ps (TNS -810.4 ps); stopped in detailed routing
+   * - CI (``.ci/run``) on a clean clone with an empty HOME, 7 cores beside top run 24
+     - cb9a132
+     - 13 passed, 0 failed in 1,084 s
+   * - top run 24: ``make LEVEL=hcmp THREADS=8 CORES=7-14 finish`` in the checkout on lane run 11, then ``signoff run signoff/hcmp.toml -j 6 --record`` (run record "Top outline and skew: top run 24")
+     - cb9a132
+     - SIGNOFF FAIL, 26 passed, failed ``slack`` (hold -1.1 ps at FF in ``long`` on 6 pixel inputs of lane 3) and ``electrical`` (``u_lane3/scan_in[0]`` at 256.6 ps at SS against 200 ps), open ``macros``; ``goals`` passed (die 104,523 um2); setup +31.2 ps at SS in ``short``, +217.9 ps in ``long``, clock slew 44.3 ps at TT, drop 0.761%, 23,781 cells, SLVT 8.8%, utilization 52.5%; 0 router markers
+   * - routed ECO on a copy of top run 24's database: 14 hold cells stepped, one buffer halfway on ``u_lane3/scan_in[0]``, the changed nets routed again (run record "Top outline and skew: top run 24")
+     - cb9a132 with the ECO
+     - detailed route from 394 markers stopped in its second iteration with DRT-1231 on ``u_seq.lane_counts[30]_reg/SE``, a cell that it had not changed; not in the flow
+   * - project checks on lane run 11 and top run 24, side by side after the sign-off run
+     - cb9a132
+     - clock-check top 18 of 18 (skew 64.4 ps at SS in ``short``, 91.6 ps in ``long``; insertion 518.5 ps); final-targets 35 of 35; flat timing 126 of 126 (setup +10.8 ps at SS, hold +8.6 ps at FF); xcheck 16 of 16; switch-sim 6 of 6 (shortest phase 0.500 ns, settled within 9.246 ns); scan shift top 8 of 8, flat 72 of 72 (2,424 s); ``make handoff HANDOFF_JOBS=3 THREADS=1`` 280 passed, 0 failed (1,814 s); ``make switch-dcd`` 7 passed, 1 failed (19.73 ps at SS, 43.33 ps derated against 40 ps)
