@@ -12,19 +12,104 @@
 #
 # Design repair with new buffers and an incremental detailed route was tried first: on lane run 7 it
 # placed 3 cells and took the wires off 6 nets, but the router then took up every net again and had
-# 405,717 markers halfway through its first pass.
+# 405,717 markers halfway through its first pass. A level that names its hold cells may still ask for
+# a few edits that move wires (see "Edits that move wires" below): those run in a session of their
+# own with every other cell locked, and the router's passes then cover the whole die, which on top
+# run 24 took about as long as its first detailed route.
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 set hold_mode [expr {[info exists ::env(ECO_HOLD_MODE)] ? $::env(ECO_HOLD_MODE) : ""}]
-set source [expr {$hold_mode eq "" ? "$build/6_3_route.odb" : "$build/6_4_eco.odb"}]
+set edit_list [expr {[info exists ::env(ECO_EDIT_LIST)] ? $::env(ECO_EDIT_LIST) : ""}]
+set source [expr {$hold_mode eq "" && $edit_list eq "" ? "$build/6_3_route.odb" : "$build/6_4_eco.odb"}]
 puts "== eco $level: reading $source"
 read_db $source
 set block [ord::get_db_block]
 source flow/cts/corners.tcl
 read_wire_models
+
+# Placement and routing session of the edits
+# The main session runs this part as a session of its own (ECO_EDIT_LIST set, see "Edits that move
+# wires" below) on the written database, whose router patches are intact. Every other cell is
+# locked while the edited ones are legalized, the wires of the nets at their pins are taken off, and
+# the router routes those nets again along new guides.
+if {$edit_list ne ""} {
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
+  set_layer_adjustments
+  global_route -congestion_iterations 30 {*}[congestion_flag]
+  global_route -start_incremental
+  set statuses {}
+  foreach inst [$block getInsts] {
+    lappend statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  set edited {}
+  set rerouted_insts {}
+  set channel [open $edit_list]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    switch [lindex $line 0] {
+      swap {
+        lassign $line -> name master
+        set inst [$block findInst $name]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend edited $inst
+      }
+      reroute {
+        lappend rerouted_insts [$block findInst [lindex $line 1]]
+      }
+      buffer {
+        lassign $line -> net loads x y master name
+        set names [dict create]
+        foreach inst [$block getInsts] {
+          dict set names [$inst getName] 1
+        }
+        insert_buffer -buffer_cell $master -net $net -load_pins $loads -location [list $x $y] -buffer_name $name
+        foreach inst [$block getInsts] {
+          if {![dict exists $names [$inst getName]]} {
+            lappend edited $inst
+          }
+        }
+      }
+    }
+  }
+  close $channel
+  foreach inst $edited {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  set rerouted 0
+  foreach inst [concat $edited $rerouted_insts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  global_route -end_incremental {*}[congestion_flag]
+  set start [clock seconds]
+  detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  set markers 0
+  if {[file exists $reports/eco_route_drc.rpt]} {
+    set channel [open $reports/eco_route_drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+  puts "== eco $level: [llength $edited] cells placed, $rerouted nets routed again in [expr {[clock seconds] - $start}] s, $markers router markers"
+  write_db $build/6_4_eco.odb
+  puts "== eco $level: wrote $build/6_4_eco.odb"
+  exit
+}
 
 # Extract the routes for every loaded corner
 # The kit's extraction rules have no via resistance, so the cuts take the platform's values first.
@@ -358,6 +443,108 @@ for {set round 1} {1} {incr round} {
   }
   write_eco_db $swaps
 }
+# Edits that move wires
+# Flavour swaps cannot slow a path whose cells are RVT already, nor speed up an SLVT driver. In top
+# run 24 six pixel inputs of lane 3 kept -1.1 to -0.1 ps of hold at FF in long, behind RVT HB1xp67
+# hold cells, and the lane pin scan_in[0] of lane 3 read 256.6 ps at SS against its 200 ps limit,
+# 70 um from an SLVT BUFx4f. Where a level names its hold cells (HOLD_SLOW_CELLS, slowest last), a
+# hold cell on the worst path to an endpoint left under the margin steps to the next, where its
+# output keeps the setup guard, and a net still over its limit whose driver has no faster flavour
+# gets a copy of its driver halfway to its loads. A session of its own then places them and routes
+# their nets again, and the hold sessions time the result.
+set ladder [expr {[info exists ::env(HOLD_SLOW_CELLS)] ? $::env(HOLD_SLOW_CELLS) : ""}]
+set edits {}
+if {[llength $ladder]} {
+  set stepped [dict create]
+  foreach entry $found {
+    lassign $entry mode endpoint slack cells
+    foreach name $cells {
+      set inst [get_cells -quiet $name]
+      if {$inst eq "" || [dict exists $stepped $name]} {
+        continue
+      }
+      set rung [lsearch -exact $ladder [get_property $inst ref_name]]
+      if {$rung < 0 || $rung + 1 >= [llength $ladder]} {
+        continue
+      }
+      set setup [output_setup_slack $inst]
+      if {$setup eq "" || $setup < $hold_guard} {
+        continue
+      }
+      dict set stepped $name 1
+      lappend edits [list swap [[sta::sta_to_db_inst $inst] getName] [lindex $ladder [expr {$rung + 1}]]]
+    }
+  }
+  limit_violations $reports/eco_edit.rpt
+  set inserted 0
+  dict for {name inst} [violating_drivers $reports/eco_edit.rpt] {
+    set master [get_property $inst ref_name]
+    if {![string match *_ASAP7_75t_SL $master]} {
+      continue
+    }
+    set driver [get_pins -of_objects $inst -filter "direction == output"]
+    set net [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] -> x y
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] -> load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set x [ord::dbu_to_microns [expr {($x + $sum_x / [llength $loads]) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y + $sum_y / [llength $loads]) / 2}]]
+    lappend edits [list buffer [get_full_name $net] [lmap load $loads {get_full_name $load}] $x $y $master eco_slew_$inserted]
+    incr inserted
+  }
+  file delete $reports/eco_edit.rpt
+}
+if {[llength $edits]} {
+  set list $reports/eco_edits.txt
+  set log $build/logs/6_4_eco_edit.log
+  # The router can stop with DRT-1231 on a pin of a cell that no edit touched, whose access the
+  # legalized cells beside it changed (u_seq.lane_counts[30]_reg/SE on top run 24). The session then
+  # runs again with the wires of that cell's nets taken off too, at most ECO_EDIT_TRIES times (3).
+  set tries [expr {[info exists ::env(ECO_EDIT_TRIES)] && $::env(ECO_EDIT_TRIES) ne "" ? $::env(ECO_EDIT_TRIES) : 3}]
+  for {set try 1} {1} {incr try} {
+    set channel [open $list w]
+    foreach edit $edits {
+      puts $channel $edit
+    }
+    close $channel
+    if {![catch {exec env ECO_EDIT_LIST=$list [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) \
+        flow/route/eco.tcl >& $log} error]} {
+      break
+    }
+    set channel [open $log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $channel]]
+    close $channel
+    set added 0
+    foreach {-> name} $pins {
+      if {[lsearch -exact $edits [list reroute $name]] < 0} {
+        lappend edits [list reroute $name]
+        incr added
+      }
+    }
+    if {$added == 0 || $try >= $tries} {
+      error "the edit session failed (try $try), see $log: $error"
+    }
+    file rename -force $log $build/logs/6_4_eco_edit_$try.log
+    puts "== eco $level: edit session try $try stopped with DRT-1231 on $added cells, their nets are routed again too"
+  }
+  set channel [open $log]
+  set summary [regexp -inline -line {^== eco .*: .* cells placed, .*$} [read $channel]]
+  close $channel
+  if {$summary eq ""} {
+    error "the edit session left no summary, see $log"
+  }
+  puts [format "== eco %s: %d hold cells stepped, %d buffers for slew, see %s" $level \
+    [llength [lsearch -all -index 0 $edits swap]] [llength [lsearch -all -index 0 $edits buffer]] $list]
+  puts [lindex $summary 0]
+  set found [hold_sessions [expr {$round + 1}]]
+}
+
 set left [llength $found]
 puts "== eco $level: $hold_swapped cells slowed for hold, $left endpoints under $hold_margin ps left at the fast corner"
 if {$left > 0} {
@@ -368,4 +555,4 @@ if {$left > 0} {
   close $channel
   puts "== eco $level: left for sign-off: see $reports/eco_hold_left.txt"
 }
-report_mode short "after the hold swaps"
+report_mode short [expr {[llength $edits] ? "after the hold swaps, before the edits" : "after the hold swaps"}]
