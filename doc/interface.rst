@@ -243,7 +243,7 @@ The AHB-Lite slave has no wait states. Only word accesses (``hsize`` = 2) are de
      - ``STATUS``
      - RO
      - 0
-     - [0] RUNNING: a line is being exposed, drained or coded. It stays 1 between back-to-back lines and falls when the last line's trailer enters the output queue, so up to 16 queued words and the word on offer may still wait for the packetizer. [1] LONG: all nine clock multiplexers run on ``clk_tdc_b``. [2] READY: banks cleared and settings taken after the last TDC reset. [3] SYNC: 1 from the first transfer after a write of ``CTRL``, ``EXPOSURE``, ``BUDGET``, ``SEED`` or ``TEST`` until the image has arrived in the TDC domain.
+     - [0] RUNNING: a line is being exposed, drained or coded. It stays 1 between back-to-back lines and falls when the last line's trailer enters the output queue, so up to 16 queued words and the word on offer may still wait for the packetizer. [1] LONG: all nine clock multiplexers run on ``clk_tdc_b``. [2] READY: banks cleared and settings taken after the last TDC reset. [3] SYNC: 1 while a settings image is on its way to the TDC domain: from the first transfer after a write of ``CTRL``, ``EXPOSURE``, ``BUDGET``, ``SEED`` or ``TEST``, during a TDC reset, and after the release of either reset, until the image has arrived.
    * - 0x018
      - ``LINES``
      - RO
@@ -372,7 +372,7 @@ Each reset is asserted asynchronously. ``tdc_rst_n`` and ``rd_rst_n`` are releas
    * - ``rd_rst_n``
      - The stream side restarts with ``rd_valid`` low. The output queue empties. A line being coded starts again from its first word, so the packetizer (which takes the same reset) sees only whole lines.
    * - ``hresetn``
-     - Registers return to their reset values, and the whole image is sent again. ``STATUS``, ``LINES`` and ``DROPS`` read 0 until the TDC side reports again, within 40 ``hclk`` cycles of the release. ``hresetn`` does not clear the counts of ``LINES`` and ``DROPS``. The line in progress finishes with its settings. The sequencer can still take a line at the first three TDC edges after the assertion, and its gates fall two cycles later, or after its clock switch. It takes none later until ``ENABLE`` is written 1.
+     - Registers return to their reset values, and the whole image is sent again. RUNNING, LONG and READY of ``STATUS``, ``LINES`` and ``DROPS`` read 0 until the TDC side reports again, within 40 ``hclk`` cycles of the release. ``hresetn`` does not clear the counts of ``LINES`` and ``DROPS``. The line in progress finishes with its settings. The sequencer can still take a line at the first three TDC edges after the assertion, and its gates fall two cycles later, or after its clock switch. It takes none later until ``ENABLE`` is written 1.
 
 A reset acts on its own domain's logic at the first edge of that domain's clock after the assertion, and outputs take their reset values there. In long range the reset first returns the multiplexers to ``clk_tdc_a``, and the outputs of the TDC side take their reset values at the first edge that they pass, at most five cycles of ``clk_tdc_a`` after the assertion. Each side of the output queue and of the settings and status transfer is reset on its own clock. It takes its own domain's reset at once and the other domain's reset through two flops on its own clock, so the other domain's reset acts there at the third edge of that clock. The queue's stream side takes ``tdc_rst_n`` on ``clk_rd`` and its coder side takes ``rd_rst_n`` on the TDC clock. The transfer's register side takes ``tdc_rst_n`` on ``hclk`` and its TDC side takes ``hresetn`` on the TDC clock.
 

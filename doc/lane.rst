@@ -66,7 +66,7 @@ All signals but the clocks, the reset and the scan controls are synchronous to t
    * - ``st_ready``
      - out
      - south
-     - banks cleared since the last reset. It rises 70 cycles after ``tdc_rst_n`` is released.
+     - banks cleared since the last reset. It rises 70 cycles after ``tdc_rst_n`` is released, 68 in scan mode, where the reset skips its synchronizer.
    * - ``st_idle``
      - out
      - south
