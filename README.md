@@ -7,7 +7,7 @@ It is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as eight
 
 ![Routed top with its eight lanes](runs/hcmp_route_small.png)
 
-Release 1.1 is commit 334dc1c (run record "Release 1.1 run"). Commit ed8d274 mends five faults that release 1.1 had at its ports (run record "Port faults of release 1.1"), and lane run 11 lays it out from synthesis. Commit cb9a132 narrows the top's end margins, so that the die keeps to its area goal, and delays the early leaves of the top's clock tree, and top run 24 lays the top out on lane run 11 (run record "Top outline and skew: top run 24"). Every figure below comes from lane run 11 and top run 24, their sign-off runs (`signoff run ... -j 6 --record`) and the project's checks on their layouts, unless its row names another. They are not a release run.
+Release 1.1 is commit 334dc1c (run record "Release 1.1 run"). Commit ed8d274 mends five faults that release 1.1 had at its ports (run record "Port faults of release 1.1"), and lane run 11 lays it out from synthesis. Commit cb9a132 narrows the top's end margins, so that the die keeps to its area goal, and delays the early leaves of the top's clock tree (top run 24, run record "Top outline and skew: top run 24"). Commit bdd917d lets the ECO stage step hold cells and add a slew buffer on the routed database, and top run 25 lays the top out with it on lane run 11 (run record "Top ECO: top run 25"). Every figure below comes from lane run 11 and top run 25, their sign-off runs (`signoff run ... -j 6 --record`) and the project's checks on their layouts, unless its row names another. They are not a release run.
 
 Targets
 -------
@@ -15,49 +15,50 @@ Targets
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
 | Clock, lane | 1.0 GHz (`short`), 625 MHz (`long`) at SS | setup +79.6 ps (`short`), +271.6 ps (`long`); hold +10.5 ps at FF | lane run 11 (ed8d274) | met |
-| Clock, top | 1.0 GHz (`short`), 625 MHz (`long`) at SS | setup +31.2 ps (`short`), +217.9 ps (`long`); hold -1.1 ps at FF (`long`) on 6 pixel inputs of lane 3, +8.6 ps in `short`; `slack` 71 of 72 | top run 24 (cb9a132) | not met: hold by 1.1 ps |
+| Clock, top | 1.0 GHz (`short`), 625 MHz (`long`) at SS | setup +13.6 ps (`short`, `pix_bin[168]` into lane 2), +217.9 ps (`long`); hold +3.1 ps at FF (`long`), +8.6 ps (`short`), +7.0 ps (`shift`); `slack` 72 of 72 | top run 25 (bdd917d) | met |
 | Lane cells | about 24,000 (limit 48,000) | 23,112 synthesized, 26,094 routed | lane run 11 (ed8d274) | met |
-| Top cells | about 17,000 (limit 34,000) | 17,072 synthesized, 23,781 routed | top run 24 (cb9a132) | met |
-| Memories | 72 | 64 banks, 8 staging memories | lane run 11, top run 24 | met |
+| Top cells | about 17,000 (limit 34,000) | 17,072 synthesized, 23,782 routed | top run 25 (bdd917d) | met |
+| Memories | 72 | 64 banks, 8 staging memories | lane run 11, top run 25 | met |
 | `PIXELS` | 6 to 8, planned 8 | 8 | RTL freeze (3b198ab) | met |
-| Sustained event rate | at least 0.99 events per pixel cycle | 0.999 (`test=workload`) | lane run 11, top run 24 | met |
-| Coverage | 90% of lines and branches | lane 99.5% and 99.2%, top 99.6% and 99.3% | lane run 11, top run 24 | met |
-| Mutants | 26 of 30 and 14 of 20 at each level | lane 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | lane run 11, top run 24 | met |
-| SLVT share | at most 32% of cells | lane 12.0%, top 8.8% (11.7% with its lanes) | lane run 11, top run 24 | met |
-| Utilization | 54% in lanes, 52% of the top's own area | lane 54.0%, top 52.5% | lane run 11, top run 24 | met |
-| Channels between lanes | at most 10 um | 0 um, the lanes abut | lane run 11, top run 24 | met |
-| Outline | about 3 : 1, held to 2.7 to 3.3 : 1; die area at most 104,600 um2 (goal in the locked limits) | 553.824 x 188.730 um (2.93 : 1), 104,523 um2; lanes 69.120 x 169.560 um | lane run 11, top run 24 | met |
-| Routing layers | lanes M1 to M6, top M1 to M7 | lane signals M2 to M5, top at M7 or below | lane run 11, top run 24 | met |
-| Top global route | no overflow | no overflow; 0 router markers | top run 24 | met |
-| Insertion delay, skew | at most 600 ps and 100 ps | whole block 497.3 ps and 64.4 ps at SS in `short`, 518.5 ps and 91.6 ps in `long`; lane alone 346.8 ps and 44.1 ps | lane run 11, top run 24 | met |
-| Clock slew | 60 ps at TT | lane 25.5 ps, top 44.3 ps | lane run 11, top run 24 | met |
-| Static IR drop | 3% per rail (2% lane, 1% top) | lane 1.37%, top 0.761% | lane run 11, top run 24 | met |
-| Slew and capacitance | the cells' limits and the lanes' input limits | lane none over; top one pin, `u_lane3/scan_in[0]` at 256.6 ps at SS against the lane's 200 ps (`electrical` failed) | lane run 11, top run 24 | not met |
-| DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes; LVS passed at both levels | lane run 11, top run 24 | met |
-| Scan shift simulation | every chain, both levels and flat | lane 8 of 8 (lane run 11), top 8 of 8, flat 72 of 72 | lane run 11, top run 24 | met |
-| Four-state simulation | no control output unknown after reset | 16 of 16 | lane run 11, top run 24 | met |
-| Flat timing | both levels in one timer, each mode and corner | 126 of 126: setup +10.8 ps at SS, hold +8.6 ps at FF (lane 3's pixel inputs included) | lane run 11, top run 24 | met |
-| Clock-switch simulation | no pulse under 500 ps, settled in 8 slow cycles | untimed simulation of the final netlists 6 of 6 (shortest phase 0.500 ns, settled within 9.246 ns, no pulse made by a switch); distortion of the trees 19.73 ps at SS, 43.33 ps derated against the 40 ps budget (`make switch-dcd` fails); the timed simulation and its negative cases had not ended at this commit (483 ps at SS on release 1.1) | lane run 11, top run 24 | not met |
+| Sustained event rate | at least 0.99 events per pixel cycle | 0.999 (`test=workload`) | lane run 11, top run 25 | met |
+| Coverage | 90% of lines and branches | lane 99.5% and 99.2%, top 99.6% and 99.3% | lane run 11, top run 25 | met |
+| Mutants | 26 of 30 and 14 of 20 at each level | lane 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | lane run 11, top run 25 | met |
+| SLVT share | at most 32% of cells | lane 12.0%, top 8.8% (11.7% with its lanes) | lane run 11, top run 25 | met |
+| Utilization | 54% in lanes, 52% of the top's own area | lane 54.0%, top 52.5% | lane run 11, top run 25 | met |
+| Channels between lanes | at most 10 um | 0 um, the lanes abut | lane run 11, top run 25 | met |
+| Outline | about 3 : 1, held to 2.7 to 3.3 : 1; die area at most 104,600 um2 (goal in the locked limits) | 553.824 x 188.730 um (2.93 : 1), 104,523 um2; lanes 69.120 x 169.560 um | lane run 11, top run 25 | met |
+| Routing layers | lanes M1 to M6, top M1 to M7 | lane signals M2 to M5, top at M7 or below | lane run 11, top run 25 | met |
+| Top global route | no overflow | no overflow (top run 24's global route, which top run 25 keeps); 0 router markers, also after the ECO's own routing | top run 25 | met |
+| Insertion delay, skew | at most 600 ps and 100 ps | whole block 498.5 ps and 64.9 ps at SS in `short`, 518.7 ps and 92.1 ps in `long`; lane alone 346.8 ps and 44.1 ps | lane run 11, top run 25 | met |
+| Clock slew | 60 ps at TT | lane 25.5 ps, top 44.4 ps | lane run 11, top run 25 | met |
+| Static IR drop | 3% per rail (2% lane, 1% top) | lane 1.37%, top 0.761% | lane run 11, top run 25 | met |
+| Slew and capacitance | the cells' limits and the lanes' input limits | none over at either level; top's worst `u_lane2/ctl_depth[1]` at 194.2 ps at SS against the lane's 200 ps | lane run 11, top run 25 | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes; LVS passed at both levels | lane run 11, top run 25 | met |
+| Scan shift simulation | every chain, both levels and flat | lane 8 of 8 (lane run 11), top 8 of 8, flat 72 of 72 | lane run 11, top run 25 | met |
+| Four-state simulation | no control output unknown after reset | 16 of 16 | lane run 11, top run 25 | met |
+| Flat timing | both levels in one timer, each mode and corner | 125 of 126: setup -7.6 ps at SS in `short` on 2 pixel inputs (`pix_bin[168]` into lane 2, `pix_bin[232]` into lane 3, behind the two hold cells that the ECO stepped to HB3xp67), hold +8.6 ps at FF | lane run 11, top run 25 | not met: setup by 7.6 ps |
+| Clock-switch simulation | no pulse under 500 ps, settled in 8 slow cycles | untimed simulation of the final netlists 6 of 6 (shortest phase 0.500 ns, settled within 9.246 ns, no pulse made by a switch); distortion of the trees 19.76 ps at SS, 43.39 ps derated against the 40 ps budget (`make switch-dcd` fails); the timed simulation on these layouts had not ended at this commit (top run 24: shortest phase 0.484 ns at SS, 18 of 18, negative cases 8 of 8) | lane run 11, top run 25 | not met |
 
 Status
 ------
 
-Closed: `hcmp_lane` is signed off on lane run 11 (SIGNOFF PASS, 28 passed). The five port faults of release 1.1 are mended at their causes, each with a test that fails on 334dc1c and passes on ed8d274 (run record "Port faults of release 1.1"): `make unbiased` (the random bits), `make rdc` (reset-domain crossings), and the `rescan` and `registers` runs of the bench (`DROPS` over 255 from one lane, `STATUS.SYNC`, `STATUS.RUNNING`). On top run 24 the die keeps to its area goal (104,523 um2, `goals` passed) and the whole block's skew to 100 ps in both functional modes (`make LEVEL=hcmp clock-check` 18 of 18). CI passed 13 of 13 steps at commit cb9a132 (1,084 s on 7 cores, beside top run 24).
+Closed: `hcmp_lane` is signed off on lane run 11 (SIGNOFF PASS, 28 passed). The five port faults of release 1.1 are mended at their causes, each with a test that fails on 334dc1c and passes on ed8d274 (run record "Port faults of release 1.1"): `make unbiased` (the random bits), `make rdc` (reset-domain crossings), and the `rescan` and `registers` runs of the bench (`DROPS` over 255 from one lane, `STATUS.SYNC`, `STATUS.RUNNING`). On top run 25 the top is back at release 1.1's verdict: SIGNOFF OPEN, 28 passed, with nothing open but the `tool:` row for `macros`; its die keeps to its area goal (104,523 um2) and the whole block's skew to 100 ps in both functional modes (`make LEVEL=hcmp clock-check` 18 of 18). CI passed 13 of 13 steps at commit 8235def (1,034 s on 7 cores, beside top run 25's ECO).
 
 Open:
 
-* `hcmp` gives SIGNOFF FAIL on top run 24 (26 passed, failed `slack` and `electrical`, open `macros`), so the top is not at release 1.1's verdict. Six pixel inputs of lane 3 miss hold at FF in `long` by up to 1.1 ps (3.0 ps in all), behind RVT HB1xp67 hold cells that the ECO's flavour swaps cannot slow; flat timing of the same layouts holds them (+8.6 ps at FF). `u_lane3/scan_in[0]` reads 256.6 ps at SS against the lane's 200 ps input limit, 70 um from an SLVT BUFx4f. Both need a routed ECO, which was tried on a copy of the database and stopped in detailed routing (DRT-1231 on a cell that it had not changed); it is not in the flow. Both stand in `signoff/pending`.
-* `hcmp:macros` (`tool:` row): the tool compares bounding boxes and counts each staging memory in its lane's notch as an overlap (8); tried again on top runs 23 and 24 with signoff 1.6d. `flow/place/check_overlap.tcl` on the notched outlines finds 0 overlaps. The top can therefore pass no release bar.
-* Clock switch: `make switch-dcd` fails on top run 24 (7 passed, 1 failed): the trees delay falling edges up to 19.73 ps more than rising ones at SS (u_lane3 from `clk_tdc_b`), 43.33 ps derated against the 40 ps budget. Inverter pairs in the lane trunks, tried in top run 24's first two tries, made the lanes' clocks 7 to 10 ps later at FF than at SS relative to the top's, and the pixel inputs lost their hold, so the trunks keep buffers and the distortion is not reduced at its cause.
-* Thin margins: top setup +31.2 ps at SS, flat setup +10.8 ps at SS on lane 3's pixel inputs.
+* Flat timing misses setup at SS in `short` by 7.6 ps on two pixel inputs (`pix_bin[168]` into lane 2 and `pix_bin[232]` into lane 3), 125 of 126 items. The ECO stepped their hold cells from HB2xp67 to HB3xp67, which left them 13.6 ps in sign-off, and flat timing reads these inputs about 21 ps worse than the lanes' views. The endpoints that the two steps were for were not failing hold.
+* `hcmp:macros` (`tool:` row): the tool compares bounding boxes and counts each staging memory in its lane's notch as an overlap (8); tried again on top runs 24 and 25 with signoff 1.6d. `flow/place/check_overlap.tcl` on the notched outlines finds 0 overlaps. The top can therefore pass no release bar.
+* Clock switch: `make switch-dcd` fails on top run 25 (7 passed, 1 failed): the trees delay falling edges up to 19.76 ps more than rising ones at SS (u_lane3 from `clk_tdc_b`), 43.39 ps derated against the 40 ps budget (release 1.1: 17.0 ps, 38.9 ps). Inverter pairs in the lane trunks, tried in top run 24's first two tries, made the lanes' clocks 7 to 10 ps later at FF than at SS relative to the top's, and the pixel inputs lost their hold, so the trunks keep buffers and the distortion is not reduced at its cause.
+* Thin margins on top run 25: top setup +13.6 ps at SS on the two stepped pixel inputs (+27.8 ps on the next), top hold +3.1 ps at FF in `long` on lane 3's pixel inputs, the top's worst lane-input slew 194.2 ps against 200 ps.
+* The ECO's routing session takes the router's passes over the whole die: 3,052 s for 15 cells in top run 25, after a first try that stopped with DRT-1231 on a cell that it had not changed.
 * `signoff run --release` was not run on these layouts.
 * The reset-domain check judges flops that some reset clears; 3,508 data flops that no reset clears are not judged, and Gray coding across a reset rests on the pointer chains' lengths alone. The long statistical run uses the kit cells' functions written in `tb/cells.sv`, not the sign-off command's models.
 * The coder-pace bounds in the interface (plane load of 7 cycles, an empty line in at most 3,600 cycles) are derived from the coder's RTL and were not measured.
-* The ECO on the routed database checks slew at SS alone; its hold sessions swap flavours only.
+* The ECO on the routed database checks slew at SS alone.
 * The top's sign-off rests on the lanes' Liberty views, and both levels on typical-only memory models, so their figures are estimates.
-* `duplicates` lists `rtl/lib/reset_join.sv` against `rtl/lib/reset_sync.sv` (shape), besides the pairs listed at release 1.1; building one from the other would change the lane's netlist.
+* `duplicates` lists `rtl/lib/reset_join.sv` against `rtl/lib/reset_sync.sv` (shape), and the ECO's count of router markers against the route stage's (`flow/route/droute.tcl`, shape), besides the pairs listed at release 1.1; building one from the other would change the lane's netlist, or route both levels again.
 
-Changes since release 1.1 (commit 334dc1c): the lanes load their random generators with a count of the windows since the TDC reset; the output queue and the settings transfer take each other domain's reset through two flops on their own clocks; `st_drops` is 16 bits and the top sums the eight counts in two registered chains; `STATUS.SYNC` and `STATUS.RUNNING` cover the cycles that they missed; the interface, lane partition and integration notes state the resulting behaviour; `make rdc` and `make unbiased` join CI; the top's core edges stand one grid step (0.432 um) inside the die instead of four, and its tree stage delays any leaf whose flops arrive more than 20 ps before the mean of the top's flops.
+Changes since release 1.1 (commit 334dc1c): the lanes load their random generators with a count of the windows since the TDC reset; the output queue and the settings transfer take each other domain's reset through two flops on their own clocks; `st_drops` is 16 bits and the top sums the eight counts in two registered chains; `STATUS.SYNC` and `STATUS.RUNNING` cover the cycles that they missed; the interface, lane partition and integration notes state the resulting behaviour; `make rdc` and `make unbiased` join CI; the top's core edges stand one grid step (0.432 um) inside the die instead of four, and its tree stage delays any leaf whose flops arrive more than 20 ps before the mean of the top's flops; the ECO stage steps hold cells and buffers a net over its slew limit on the routed database, and routes the changed nets again.
 
 Changes since release 1.0 (commit 1cf44ab, lane run 9 and top run 16): the lane's timing views carry slew limits on their inputs; placement mirrors cells in a fixed order, so every stage repeats; the tree stage splits nets of over 64 sinks and spread nets of 32 to 64; the pixel inputs' hold is repaired apart at global route; the switch simulation holds one fixed duty-cycle distortion budget of the specification; `make signoff` runs independent steps side by side; the trial flow is gone. The top's sign-off went from SIGNOFF FAIL (`electrical`) to SIGNOFF OPEN with `macros` alone. The history is in `runs/` (run table `runs/index.rst`).
 
@@ -89,7 +90,7 @@ It runs the lock comparison, the reference model's self-checks, each level's `si
 Hand-off views
 --------------
 
-`make handoff` writes into `build/handoff/hcmp/` and `build/handoff/hcmp_lane/` the GDS, LEF abstract, Liberty at SS, TT and FF (the top's one per mode and corner), the netlists with and without supplies, SPEF per corner, and SDC per mode and corner with the clock insertion at each pin; `build/handoff/manifest.tsv` lists each file with its checksum. On top run 24 and lane run 11 it gave 280 passed, 0 failed in 1,814 s, and its checksums are in run record "Top outline and skew: top run 24". Those of release 1.1's hand-off are in run record "Release 1.1 run". `doc/integration.rst` is the integrator's guide to that hand-off. None of these files is committed.
+`make handoff` writes into `build/handoff/hcmp/` and `build/handoff/hcmp_lane/` the GDS, LEF abstract, Liberty at SS, TT and FF (the top's one per mode and corner), the netlists with and without supplies, SPEF per corner, and SDC per mode and corner with the clock insertion at each pin; `build/handoff/manifest.tsv` lists each file with its checksum. On top run 25 and lane run 11 it gave 280 passed, 0 failed in 1,517 s, and its checksums are in run record "Top ECO: top run 25". Those of release 1.1's hand-off are in run record "Release 1.1 run". `doc/integration.rst` is the integrator's guide to that hand-off. None of these files is committed.
 
 What you need
 -------------
