@@ -471,9 +471,28 @@ if {[llength $ladder]} {
       if {$setup eq "" || $setup < $hold_guard} {
         continue
       }
-      dict set stepped $name 1
-      lappend edits [list swap [[sta::sta_to_db_inst $inst] getName] [lindex $ladder [expr {$rung + 1}]]]
+      dict set stepped $name [list $inst [lindex $ladder $rung] [lindex $ladder [expr {$rung + 1}]]]
     }
+  }
+  # Step the cells in this session too, and take back each step whose outputs now keep less than half
+  # of the setup guard. In top run 25 two steps from HB2xp67 to HB3xp67 left their pixel inputs 13.6 ps
+  # of setup at SS in sign-off and -7.6 ps in flat timing, which reads those inputs about 21 ps worse
+  # than the lanes' views; the endpoints that they were for kept their hold without them.
+  dict for {name entry} $stepped {
+    lassign $entry inst master target
+    replace_cell $inst [lindex [get_lib_cells */$target] 0]
+  }
+  set taken_back 0
+  dict for {name entry} $stepped {
+    lassign $entry inst master target
+    set setup [output_setup_slack $inst]
+    if {$setup ne "" && $setup < $hold_guard / 2.0} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      puts [format "== eco %s: step of %s to %s taken back, %.1f ps of setup left" $level $name $target $setup]
+      incr taken_back
+      continue
+    }
+    lappend edits [list swap [[sta::sta_to_db_inst $inst] getName] $target]
   }
   limit_violations $reports/eco_edit.rpt
   set inserted 0
