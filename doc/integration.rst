@@ -3,7 +3,7 @@ Kurtatsch-HCMP integration notes
 
 Kurtatsch-HCMP is the histogram accumulator and bit-plane compressor of a stacked SPAD direct time-of-flight sensor. You place it on the logic die as one hard block, ``hcmp``, in ASAP7. It takes the events of 64 macro-pixels from the pixel die on its north edge and sends each coded line on a 32-bit readout stream on its south edge, beside its AHB-Lite registers and its clock pins. Inside, eight instances of the hardened lane ``hcmp_lane`` stand in a row and abut, under a strip of top rows along the north edge. The top's own logic lies in a strip along the south edge, and each lane's staging memory stands in a notch in the lane's south-west corner, 0.24 um clear of the notch's west edge. The block is built for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-This guide describes the design of commit ed8d274 and later, in which the five faults that release 1.1 had at its ports are mended, laid out as lane run 11 and top run 25 (run records "Port faults of release 1.1", "Top outline and skew: top run 24" and "Top ECO: top run 25"). Its sections on pins, clocks, the clock switch and resets describe that design. The lane is signed off; the top's sign-off is given in `Estimates and open items`_. A table or figure that names release 1.1 (commit 334dc1c: lane run 10 and top run 22, run record "Release 1.1 run") gives that release's measured figures, which the hand-off of the present layouts has not replaced in this guide; the note under the outline table says where the present layouts differ. Since release 1.0 (commit 1cf44ab, lane run 9 and top run 16) the lane's timing views, and the lane's views in the hand-off, limit the slew at each lane input (60 ps at the pixel inputs, 200 ps elsewhere), and every stage of the flow gives the same layout from the same files.
+This guide describes the design of commit ed8d274 and later, in which the five faults that release 1.1 had at its ports are mended, laid out as lane run 11 and top run 26 (run records "Port faults of release 1.1", "Top outline and skew: top run 24" and "Top ECO: top runs 25 and 26"). Its sections on pins, clocks, the clock switch and resets describe that design. The lane is signed off; the top's sign-off is given in `Estimates and open items`_. A table or figure that names release 1.1 (commit 334dc1c: lane run 10 and top run 22, run record "Release 1.1 run") gives that release's measured figures, which the hand-off of the present layouts has not replaced in this guide; the note under the outline table says where the present layouts differ. Since release 1.0 (commit 1cf44ab, lane run 9 and top run 16) the lane's timing views, and the lane's views in the hand-off, limit the slew at each lane input (60 ps at the pixel inputs, 200 ps elsewhere), and every stage of the flow gives the same layout from the same files.
 
 Views
 -----
@@ -463,7 +463,7 @@ The following rest on estimates:
 
 The lane is signed off: the release run gave SIGNOFF PASS with 29 checks on lane run 10, and so did ``signoff run --release``.
 
-On the present layouts (lane run 11 and top run 25, run record "Top ECO: top run 25") the lane gives SIGNOFF PASS with 28 checks, and the top SIGNOFF OPEN with 28 checks passed and ``macros`` alone open: setup +13.6 ps at SS in ``short`` on a pixel input into lane 2, hold +3.1 ps at FF in ``long`` on a pixel input into lane 3, no pin over a slew or capacitance limit. Flat timing of both levels misses setup at SS by 7.6 ps on two pixel inputs (``pix_bin[168]`` and ``pix_bin[232]``), and the clock trees' duty-cycle distortion is 43.39 ps derated against the 40 ps budget. The paragraphs below give release 1.1's figures.
+On the present layouts (lane run 11 and top run 26, run record "Top ECO: top runs 25 and 26") the lane gives SIGNOFF PASS with 28 checks, and the top SIGNOFF OPEN with 28 checks passed and ``macros`` alone open: setup +28.5 ps at SS in ``short`` on a pixel input into lane 3, hold +2.8 ps at FF in ``long`` on another, no pin over a slew or capacitance limit. Flat timing of both levels passes (setup +6.8 ps at SS, hold +8.6 ps at FF), and the clock trees' duty-cycle distortion is 43.39 ps derated against the 40 ps budget. The paragraphs below give release 1.1's figures.
 
 The top is not signed off. Its sign-off in the release run gives SIGNOFF OPEN with 29 checks passed and one open, and ``signoff run --release`` fails on that one alone, the macro overlap below; every timing item in every mode and corner, the slew and capacitance limits, static drop, DRC and LVS passed. The project's own checks on the same layout pass too, flat timing of both levels among them. The margins that they leave are thin in places:
 

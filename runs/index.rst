@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Up to placement, slack is at the slow corner with ideal clocks and parasitics estimated from placement, in the ``short`` and ``long`` modes. Routed rows give the sign-off's figures over all corners.
 
-The layout pictures are generated files. ``hcmp_place.png`` comes from top run 24 (whose placement top run 25 keeps), ``hcmp_route.png`` and ``hcmp_route_small.png`` from top run 25, ``hcmp_lane_place.png`` and ``hcmp_lane_route.png`` from lane run 11, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
+The layout pictures are generated files. ``hcmp_place.png`` comes from top run 24 (whose placement top runs 25 and 26 keep), ``hcmp_route.png`` and ``hcmp_route_small.png`` from top run 26, ``hcmp_lane_place.png`` and ``hcmp_lane_route.png`` from lane run 11, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
 
 .. list-table::
    :header-rows: 1
@@ -612,9 +612,18 @@ The layout pictures are generated files. ``hcmp_place.png`` comes from top run 2
    * - CI (``.ci/run``) on a clean clone with an empty HOME, 7 cores beside top run 25's ECO
      - 8235def
      - 13 passed, 0 failed in 1,034 s
-   * - top run 25: ``make LEVEL=hcmp THREADS=8 CORES=7-14 finish`` in the checkout, from top run 24's routed database, then ``signoff run signoff/hcmp.toml -j 6 --record`` (run record "Top ECO: top run 25")
+   * - top run 25: ``make LEVEL=hcmp THREADS=8 CORES=7-14 finish`` in the checkout, from top run 24's routed database, then ``signoff run signoff/hcmp.toml -j 6 --record`` (run record "Top ECO: top runs 25 and 26")
      - bdd917d
      - SIGNOFF OPEN, 28 passed, open ``macros`` alone: setup +13.6 ps at SS in ``short`` (``pix_bin[168]`` into lane 2), +217.9 ps in ``long``, hold +3.1 ps at FF in ``long``, +8.6 ps in ``short``, no pin over a slew or capacitance limit (worst 194.2 ps against 200 ps), clock slew 44.4 ps at TT, drop 0.761%, 23,782 cells; the ECO stepped 14 hold cells and added one buffer, and routed them with 0 markers in 3,052 s after a first try that stopped with DRT-1231
    * - project checks on lane run 11 and top run 25, side by side after the sign-off run
      - bdd917d
-     - clock-check top 18 of 18 (skew 64.9 ps at SS in ``short``, 92.1 ps in ``long``; insertion 518.7 ps); final-targets 35 of 35; flat timing 125 passed, 1 failed (setup -7.6 ps at SS in ``short`` on ``pix_bin[168]`` and ``pix_bin[232]``, hold +8.6 ps at FF); xcheck 16 of 16; switch-sim 6 of 6 (0.500 ns, 9.246 ns); scan shift top 8 of 8, flat 72 of 72 (2,150 s); ``make handoff HANDOFF_JOBS=3 THREADS=1`` 280 passed, 0 failed (1,517 s); ``make switch-dcd`` 7 passed, 1 failed (19.76 ps at SS, 43.39 ps derated against 40 ps)
+     - clock-check top 18 of 18 (skew 64.9 ps at SS in ``short``, 92.1 ps in ``long``; insertion 518.7 ps); final-targets 35 of 35; flat timing 125 passed, 1 failed (setup -7.6 ps at SS in ``short`` on ``pix_bin[168]`` and ``pix_bin[232]``, hold +8.6 ps at FF); xcheck 16 of 16; switch-sim 6 of 6 (0.500 ns, 9.246 ns); scan shift top 8 of 8, flat 72 of 72 (2,150 s); ``make handoff HANDOFF_JOBS=3 THREADS=1`` 280 passed, 0 failed (1,517 s); ``make switch-dcd`` 7 passed, 1 failed (19.76 ps at SS, 43.39 ps derated against 40 ps); ``make switch-sim-timed`` 18 passed, 0 failed (2,823 s; shortest phase 0.481 ns at SS, 0.492 ns at FF; settled within 9.405 ns)
+   * - top run 26: ``make LEVEL=hcmp THREADS=8 CORES=7-14 finish`` in a second checkout of the commit with a copy of the build folder, from top run 24's routed database, then ``signoff run signoff/hcmp.toml -j 6 --record`` (run record "Top ECO: top runs 25 and 26")
+     - 70336ea
+     - SIGNOFF OPEN, 28 passed, open ``macros`` alone: setup +28.5 ps at SS in ``short`` (``pix_bin[204]`` into lane 3), +217.9 ps in ``long``, hold +2.8 ps at FF in ``long``, +8.6 ps in ``short``, +6.5 ps in ``shift``, no pin over a slew or capacitance limit, clock slew 44.4 ps at TT, drop 0.761%, 23,782 cells; the ECO took back the two steps to HB3xp67, stepped 12 hold cells and added one buffer, routed with 0 markers in 2,503 s after a first try that stopped with DRT-1231
+   * - project checks on lane run 11 and top run 26, in the second checkout beside its sign-off run
+     - 70336ea
+     - flat timing 126 of 126 (setup +6.8 ps at SS, hold +8.6 ps at FF); clock-check top 18 of 18 (skew 65.8 ps at SS in ``short``, 92.1 ps in ``long``; insertion 518.7 ps); final-targets 35 of 35; xcheck 16 of 16; switch-sim 6 of 6 (0.500 ns, 9.246 ns); scan shift top 8 of 8, flat 72 of 72 (2,660 s); ``make handoff HANDOFF_JOBS=3 THREADS=1`` 280 passed, 0 failed (1,519 s); ``make switch-dcd`` 7 passed, 1 failed (19.76 ps at SS, 43.39 ps derated against 40 ps); ``make switch-sim-timed`` 18 passed, 0 failed (2,955 s; shortest phase 0.482 ns at SS, 0.492 ns at FF; settled within 9.405 ns)
+   * - CI (``.ci/run``) on a clean clone with an empty HOME, 7 cores beside top run 26's checks
+     - fa23d5f
+     - 13 passed, 0 failed in 1,075 s

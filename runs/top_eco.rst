@@ -1,5 +1,5 @@
-Top ECO: top run 25
-===================
+Top ECO: top runs 25 and 26
+===========================
 
 Top run 24 (commit cb9a132, on lane run 11) gave SIGNOFF FAIL at the top on two items that flavour swaps cannot mend: six pixel inputs of lane 3 missed hold at FF in ``long`` by up to 1.1 ps behind RVT HB1xp67 hold cells, and the lane pin ``u_lane3/scan_in[0]`` read 256.6 ps at SS against the lane view's 200 ps limit, 70 um from an SLVT BUFx4f (run record "Top outline and skew: top run 24"). Top run 25 (commit bdd917d) keeps top run 24's layout up to detailed routing and changes only the ECO stage (``flow/route/eco.tcl``). Every run here is ``make LEVEL=hcmp THREADS=8 CORES=7-14 finish`` in the checkout unless it says otherwise.
 
@@ -86,7 +86,83 @@ The project's checks on lane run 11 and top run 25, run side by side after the s
     hcmp/hcmp_shift_TT.lib                   e2b8e763f880391d9a196ca94829bd17ebac87427362ee7612eed9214f00aca9
     hcmp/hcmp_shift_FF.lib                   8e828998e3907f3787c642dca31a66b2256bd295ad5388e14538ba264f042278
 
-Not run on top run 25: ``signoff run --release``, ``make switch-sim-timed-negative``. ``make switch-sim-timed`` had not ended at this commit.
+``make switch-sim-timed`` gave 18 passed, 0 failed in 2,823 s: shortest phase 0.481 ns at SS (``u_lane4``) and 0.492 ns at FF, 0.489 ns and 0.496 ns at the top's own multiplexer, each against 0.460 ns allowed; every multiplexer settled within 9.405 ns at SS and 9.334 ns at FF. Not run on top run 25: ``signoff run --release``, ``make switch-sim-timed-negative``.
 
 The two steps from HB2xp67 to HB3xp67 cost their pixel inputs (``pix_bin[168]`` into lane 2 and ``pix_bin[232]`` into lane 3, both the lane's ``pix_bin[40]``) their setup: 13.6 ps at SS in sign-off, which times the lanes by their Liberty views, and -7.6 ps in flat timing, which times the lanes' netlists and reads these inputs about 21 ps worse. The endpoints that they were for were under the 8 ps margin but not failing. A probe on top run 25's database (the ECO's own timing, each corner in a session of its own) with the two cells back at HB2xp67 read +40.2 ps of setup at SS and +2.8 ps (lane 3) and +8.1 ps (lane 2) of hold at FF in ``long``.
+
+Top run 26
+----------
+
+Commit 70336ea makes each step in the ECO's main session as well, times it at SS, and takes back a step whose outputs then keep less than half of the 40 ps setup guard. Top run 26 (the same command, from top run 24's routed database again) took back the two steps to HB3xp67::
+
+    eco hcmp: step of hold13545 to HB3xp67_ASAP7_75t_R taken back, 13.6 ps of setup left
+    eco hcmp: step of hold13528 to HB3xp67_ASAP7_75t_R taken back, 13.6 ps of setup left
+    eco hcmp: edit session try 1 stopped with DRT-1231 on 1 cells, their nets are routed again too
+    eco hcmp: 12 hold cells stepped, 1 buffers for slew, see build/hcmp/reports/eco_edits.txt
+    eco hcmp: 13 cells placed, 30 nets routed again in 2503 s, 0 router markers
+    eco hcmp: hold in long at fast, WNS 2.8 ps, 72 endpoints under 8 ps (round 3)
+
+The routing session stopped once with DRT-1231 on the same cell as in top run 25 and routed clean on its second try; the stage took 4,234 s. Top run 26 was built in a second checkout of 70336ea with a copy of the build folder, beside top run 25's checks.
+
+Sign-off of top run 26 (``signoff run signoff/hcmp.toml -j 6 --record``) gives SIGNOFF OPEN, 28 passed, open ``macros`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run 25 (bdd917d)
+     - Top run 26 (70336ea)
+   * - Verdict
+     - SIGNOFF OPEN, 28 passed, open ``macros``
+     - SIGNOFF OPEN, 28 passed, open ``macros``
+   * - Setup at SS (``short``, ``long``)
+     - +13.6 ps, +217.9 ps
+     - +28.5 ps (``pix_bin[204]`` into lane 3), +217.9 ps
+   * - Hold at FF (``short``, ``long``, ``shift``)
+     - +8.6 ps, +3.1 ps, +7.0 ps
+     - +8.6 ps, +2.8 ps (``pix_bin[232]`` into lane 3), +6.5 ps
+   * - Flat timing (``make flat-timing``)
+     - 125 of 126, setup -7.6 ps at SS
+     - 126 of 126, setup +6.8 ps at SS, hold +8.6 ps at FF
+   * - Worst lane-input slew, drop, clock slew at TT
+     - 194.2 ps, 0.761%, 44.4 ps
+     - 194.2 ps, 0.761%, 44.4 ps
+
+The project's checks on lane run 11 and top run 26, run in the second checkout beside the sign-off run:
+
+* ``make LEVEL=hcmp clock-check``: 18 passed, 0 failed; whole block at SS 498.5 ps and 65.8 ps of skew in ``short``, 518.7 ps and 92.1 ps in ``long``.
+* ``make LEVEL=hcmp final-targets``: 35 passed, 0 failed (23,782 cells, utilization 52.5%, SLVT 8.8%, 11.7% with the lanes).
+* ``make switch-dcd``: 7 passed, 1 failed: 19.76 ps at SS (u_lane3 from ``clk_tdc_b``), 43.39 ps derated against 40 ps.
+* ``make xcheck``: 16 passed, 0 failed. ``make switch-sim``: 6 passed, 0 failed (shortest phase 0.500 ns, settled within 9.246 ns).
+* ``make LEVEL=hcmp scan-sim``: 8 passed, 0 failed; ``make LEVEL=flat scan-sim``: 72 passed, 0 failed in 2,660 s.
+* ``make switch-sim-timed``: 18 passed, 0 failed in 2,955 s: shortest phase 0.482 ns at SS (``u_lane4``) and 0.492 ns at FF, 0.490 ns and 0.497 ns at the top's own multiplexer, each against 0.460 ns allowed; every multiplexer settled within 9.405 ns at SS and 9.334 ns at FF.
+* ``make handoff HANDOFF_JOBS=3 THREADS=1``: 280 passed, 0 failed in 1,519 s. The lane's 19 files have the checksums of top run 24's hand-off; the top's files::
+
+    hcmp/hcmp.gds                            2f6b957c721c8a87ee7aa83d032f131175137f587445cb32e39f0dd72c2a195b
+    hcmp/hcmp.lef                            8458721a2f7b7feedae907623ca505a9a185424c349cdd890e2b5ac91c0802bd
+    hcmp/hcmp.v                              e0196f9b2176cf4e36b534084aea765540027d4d19c3438057d7d6c79a4e6bc7
+    hcmp/hcmp.pg.v                           a6de001899a42eca2c6f60a926a8c6329c2c6c16884f6b2a40d96246a7105632
+    hcmp/hcmp_SS.spef                        7309b00467e743be7a4ae5197106725d776d14a9b6ddada8f642347b02830415
+    hcmp/hcmp_TT.spef                        7309b00467e743be7a4ae5197106725d776d14a9b6ddada8f642347b02830415
+    hcmp/hcmp_FF.spef                        7309b00467e743be7a4ae5197106725d776d14a9b6ddada8f642347b02830415
+    hcmp/hcmp_short_SS.sdc                   c25b992b1d99b53d2931ed500a3e2d426a961425c4d73dfdcd95899644768fbb
+    hcmp/hcmp_short_TT.sdc                   cd41f4a7767dc03c254802deda8b35fb32117fd58b5d929c78fc6114224b9bbd
+    hcmp/hcmp_short_FF.sdc                   d0ef3431428dbbccfb69467f83931f53552589ffaed51fddb5ea696135a41ba6
+    hcmp/hcmp_long_SS.sdc                    e3fb8638bd2afba071f23dcf64060300951ff6f30d18031695a4580a06081927
+    hcmp/hcmp_long_TT.sdc                    7a4af7c9418532a4c94cb87159f272a303d07ed68fd04f639e911e9b45517de8
+    hcmp/hcmp_long_FF.sdc                    49c2c503303a489815f6ddf4d633d3f40dd97faa04f4b82df5e960df6559bfcc
+    hcmp/hcmp_shift_SS.sdc                   977e6e3242c6a337fce01de6446ae5aa5d90010b092e3f28fd919e204a721d40
+    hcmp/hcmp_shift_TT.sdc                   d1b7b12a100c9dc6834005cfb3c8130b414bd383950a12f4477d4cd7ad01d6b9
+    hcmp/hcmp_shift_FF.sdc                   f36dc6cb2fac14048282a37c095df1f5149bbb4ce0ec57f9d6bb70ca23500932
+    hcmp/hcmp_short_SS.lib                   baa6d5cb379caf56c2e22f2841f71e97fa695b927d7a47059491d68568204db1
+    hcmp/hcmp_short_TT.lib                   d90ec61e408bdd7334c70a4166162f10531a48d92136f2b6644ef9e388097d88
+    hcmp/hcmp_short_FF.lib                   3f70c4d1a0ea16ce94f07537014e77e04d0126322f0e93ee47346f830a0d5b43
+    hcmp/hcmp_long_SS.lib                    62332518fba16ffaf069b48077d5b563606cf41d39f0bd1d57b85f542f1e43af
+    hcmp/hcmp_long_TT.lib                    d88205d0f077f9d8006945f2e30f91b6f76bd9ee767a77ddebfcb30a33638248
+    hcmp/hcmp_long_FF.lib                    db475a291f2d9bf4d1844018b6fb51fff96d99b453c2e7b6a1fa04fa8137ccf4
+    hcmp/hcmp_shift_SS.lib                   9df8f9455afe5e2f597ea9c47bd8061ea483b2a968e2ac45a6fa79c7c942d4f2
+    hcmp/hcmp_shift_TT.lib                   c5f2987089f68a354e537e712570789776b55ec6d0894ac58579251153665020
+    hcmp/hcmp_shift_FF.lib                   68dc6d11b2aa32414327fa2b2422f8a7f0cc8f2af4da61c83549e91742e6802c
+
+Not run on top run 26: ``signoff run --release``, ``make switch-sim-timed-negative`` (8 of 8 on top run 24).
 

@@ -98,7 +98,7 @@ Sign-off (``signoff run signoff/hcmp.toml -j 6 --record``) reads the same::
 
 The earliest of the top's flops in ``long`` is now ``u_coder.line_budget[9]`` at 426.9 ps, against 402.5 ps, and the latest lane flop is at 518.5 ps.
 
-The six hold misses are pixel inputs of lane 3, whose clock is the latest of the eight in ``long``, behind RVT HB1xp67 hold cells that the global route's ladder had not stepped, because ``short`` is the mode that it repairs. The slew miss is the scan input of lane 3, which the top drives from a port buffer at x = 105.6 um through an SLVT BUFx4f at x = 203.5 um, 70 um short of the lane pin. Both need cells that move, so a routed ECO was written and tried on a copy of the database: it stepped 14 hold cells one rung up the ladder, put a copy of the BUFx4f halfway to the lane pin, locked every other cell, and routed the changed nets again. Its detailed route began at 394 markers and stopped in its second iteration with ``[ERROR DRT-1231] Pin u_seq.lane_counts\[30\]_reg/SE does not have access point``, on a cell that it had not changed. A second try with that cell's nets taken off as well routed with 0 markers in 5,401 s at 8 threads; the ECO stage now does this (run record "Top ECO: top run 25").
+The six hold misses are pixel inputs of lane 3, whose clock is the latest of the eight in ``long``, behind RVT HB1xp67 hold cells that the global route's ladder had not stepped, because ``short`` is the mode that it repairs. The slew miss is the scan input of lane 3, which the top drives from a port buffer at x = 105.6 um through an SLVT BUFx4f at x = 203.5 um, 70 um short of the lane pin. Both need cells that move, so a routed ECO was written and tried on a copy of the database: it stepped 14 hold cells one rung up the ladder, put a copy of the BUFx4f halfway to the lane pin, locked every other cell, and routed the changed nets again. Its detailed route began at 394 markers and stopped in its second iteration with ``[ERROR DRT-1231] Pin u_seq.lane_counts\[30\]_reg/SE does not have access point``, on a cell that it had not changed. A second try with that cell's nets taken off as well routed with 0 markers in 5,401 s at 8 threads; the ECO stage now does this (run record "Top ECO: top runs 25 and 26").
 
 ``make switch-sim-timed`` on these layouts gave 18 passed, 0 failed in 3,409 s: the shortest phase was 0.484 ns at SS (``u_lane0``) and 0.492 ns at FF, at the top's own multiplexer 0.489 ns and 0.500 ns, each against 0.460 ns allowed (0.500 ns less the 40 ps budget), and every multiplexer settled within 9.405 ns at SS and 9.334 ns at FF. ``make switch-sim-timed-negative`` gave 8 passed, 0 failed in 2,486 s.
 
