@@ -87,7 +87,14 @@ GROUTE_HOLD_MODES_hcmp := $(HOLD_MODES_hcmp)
 # The hold sessions route again, and the detailed router follows the last route, on which top run 16
 # read 7 pins over the slew limit that the first session's repair had mended: design repair runs
 # once more on the last route (see flow/route/slew.tcl).
-GROUTE_AFTER_hcmp := flow/route/slew.tcl
+# The trunk of clk_tdc_b then takes guides on M5 to M7, since the global router leads the trunk nets
+# into the lanes' clock pins on M2 and the others on M4, and each picosecond of their wires counts in
+# the clock switch's duty-cycle distortion (see flow/route/trunk_guides.tcl). The trunk of
+# clk_tdc_a keeps the global router's guides: its lanes' clocks would come earlier, and the short
+# mode's pixel inputs have the least setup margin of the design.
+GROUTE_AFTER_hcmp := flow/route/slew.tcl flow/route/trunk_guides.tcl
+TRUNK_GUIDE_PORTS_hcmp := clk_tdc_b
+export TRUNK_GUIDE_PORTS = $(TRUNK_GUIDE_PORTS_$(LEVEL))
 DRT_END_ITERATION_hcmp := 64
 
 # ECO

@@ -1,21 +1,19 @@
 # ECO on the routed database
 # The repairs of the tree and global route stages judge slew and capacitance from estimated wires.
-# Extracted from the routes, a few long or high-fanout nets exceed the limits that the estimate kept
-# (lane run 7: 45 pins of two nets up to 353 ps against 320 ps). This stage extracts the routed
-# database and gives the driver of each net over its limit the SLVT flavour of its master, which has
-# the same outline and pins, so that no wire changes. It repeats while that removes violations, for
-# at most ECO_ROUNDS rounds (3), and reports what is left. A level may also swap the cells of its
-# failing setup paths in the same way. Every level then times hold at the fast corner, one mode a
-# session, and slows the cells of paths under a margin to RVT where setup allows (see "Hold at the
-# fast corner" below). A database without a change passes through unchanged, as a copy of the routed
-# database.
+# Extracted from the routes, a few long or high-fanout nets can exceed the limits that the estimate
+# kept. This stage extracts the routed database and gives the driver of each net over its limit the
+# SLVT flavour of its master, which has the same outline and pins, so that no wire changes. It
+# repeats while that removes violations, for at most ECO_ROUNDS rounds (3), and reports what is
+# left. A level may also swap the cells of its failing setup paths in the same way. Every level then
+# times hold at the fast corner, one mode a session, and slows the cells of paths under a margin to
+# RVT where setup allows (see "Hold at the fast corner" below). A database without a change passes
+# through unchanged, as a copy of the routed database.
 #
-# Design repair with new buffers and an incremental detailed route was tried first: on lane run 7 it
-# placed 3 cells and took the wires off 6 nets, but the router then took up every net again and had
-# 405,717 markers halfway through its first pass. A level that names its hold cells may still ask for
-# a few edits that move wires (see "Edits that move wires" below): those run in a session of their
-# own with every other cell locked, and the router's passes then cover the whole die, which on top
-# run 24 took about as long as its first detailed route.
+# Flavour swaps change no wire, which is why they come first: an incremental detailed route after
+# design repair with new buffers takes up every net of the die again. A level that names its hold
+# cells may still ask for a few edits that move wires (see "Edits that move wires" below): those run
+# in a session of their own with every other cell locked, and the router's passes then cover the
+# whole die, about as long as the first detailed route.
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
@@ -310,19 +308,17 @@ write_eco_db $swaps
 # Hold at the fast corner
 # The hold sessions of the tree and global route stages repair hold on estimated wires. After
 # detailed routing the top's clock arrives earlier at FF, and with it the mean arrival that the
-# pixel inputs' budget counts from: top run 18 held its pixel inputs by 16.8 ps at global route and
-# by 1.1 ps in sign-off, and flat timing, which reads the lanes' inputs about 4 ps worse than their
-# views, missed by 3.1 ps on 27 of them. So every level's routed database is timed again at the fast
-# corner in each mode (short, long and shift), each in a session of its own, since the top's clock
-# generated behind its switch mixes the corners' latencies when both are loaded. The cells on the
-# worst path to each endpoint under ECO_HOLD_MARGIN ps (8 unless set) take the RVT flavour of their
-# master (from SLVT or LVT), which has the same outline and pins, so that no wire changes. A cell
-# takes it only where its outputs keep ECO_HOLD_SETUP_GUARD ps of setup slack (40 unless set) in
-# the main session, and goes back to its flavour where, with the round's other swaps, they keep
-# less than half of that. On top run 18's routed database, one flavour step a round (SLVT to LVT,
-# then LVT to RVT) raised the worst hold at FF from 1.1 to 2.5 and then 5.1 ps, with setup unchanged.
-# The stage does this for at most ECO_HOLD_ROUNDS rounds (2), times hold once more, and reports what
-# is left.
+# pixel inputs' budget counts from, so hold that was met at global route can be lost in sign-off,
+# and flat timing reads the lanes' inputs a few ps worse than their views. So every level's routed
+# database is timed again at the fast corner in each mode (short, long and shift), each in a session
+# of its own, since the top's clock generated behind its switch mixes the corners' latencies when
+# both are loaded. The cells on the worst path to each endpoint under ECO_HOLD_MARGIN ps (8 unless
+# set) take the RVT flavour of their master (from SLVT or LVT), which has the same outline and pins,
+# so that no wire changes. A cell takes it only where its outputs keep ECO_HOLD_SETUP_GUARD ps of
+# setup slack (40 unless set) in the main session, and goes back to its flavour where, with the
+# round's other swaps, they keep less than half of that. A later round reaches the cells of the
+# paths that are worst after it. The stage does this for at most ECO_HOLD_ROUNDS rounds (2), times
+# hold once more, and reports what is left.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? \
   $::env(ECO_HOLD_MARGIN) : 8}]
 set hold_guard [expr {[info exists ::env(ECO_HOLD_SETUP_GUARD)] && $::env(ECO_HOLD_SETUP_GUARD) ne "" ? \
@@ -444,14 +440,13 @@ for {set round 1} {1} {incr round} {
   write_eco_db $swaps
 }
 # Edits that move wires
-# Flavour swaps cannot slow a path whose cells are RVT already, nor speed up an SLVT driver. In top
-# run 24 six pixel inputs of lane 3 kept -1.1 to -0.1 ps of hold at FF in long, behind RVT HB1xp67
-# hold cells, and the lane pin scan_in[0] of lane 3 read 256.6 ps at SS against its 200 ps limit,
-# 70 um from an SLVT BUFx4f. Where a level names its hold cells (HOLD_SLOW_CELLS, slowest last), a
-# hold cell on the worst path to an endpoint left under the margin steps to the next, where its
-# output keeps the setup guard, and a net still over its limit whose driver has no faster flavour
-# gets a copy of its driver halfway to its loads. A session of its own then places them and routes
-# their nets again, and the hold sessions time the result.
+# Flavour swaps cannot slow a path whose cells are RVT already, such as a pixel input behind an RVT
+# hold cell, nor speed up an SLVT driver whose net is over its slew limit. Where a level names its
+# hold cells (HOLD_SLOW_CELLS, slowest last), a hold cell on the worst path to an endpoint left
+# under the margin steps to the next, where its output keeps the setup guard, and a net still over
+# its limit whose driver has no faster flavour gets a copy of its driver halfway to its loads. A
+# session of its own then places them and routes their nets again, and the hold sessions time the
+# result.
 set ladder [expr {[info exists ::env(HOLD_SLOW_CELLS)] ? $::env(HOLD_SLOW_CELLS) : ""}]
 set edits {}
 if {[llength $ladder]} {
@@ -474,10 +469,10 @@ if {[llength $ladder]} {
       dict set stepped $name [list $inst [lindex $ladder $rung] [lindex $ladder [expr {$rung + 1}]]]
     }
   }
-  # Step the cells in this session too, and take back each step whose outputs now keep less than half
-  # of the setup guard. In top run 25 two steps from HB2xp67 to HB3xp67 left their pixel inputs 13.6 ps
-  # of setup at SS in sign-off and -7.6 ps in flat timing, which reads those inputs about 21 ps worse
-  # than the lanes' views; the endpoints that they were for kept their hold without them.
+  # Step the cells in this session too, and take back each step whose outputs now keep less than
+  # half of the setup guard: a step costs its path the difference of the two cells' delays at SS,
+  # and flat timing reads a pixel input into a lane some 20 ps worse than the lane's view, so a step
+  # that leaves less than half the guard in this session can miss setup there.
   dict for {name entry} $stepped {
     lassign $entry inst master target
     replace_cell $inst [lindex [get_lib_cells */$target] 0]
@@ -523,7 +518,7 @@ if {[llength $edits]} {
   set list $reports/eco_edits.txt
   set log $build/logs/6_4_eco_edit.log
   # The router can stop with DRT-1231 on a pin of a cell that no edit touched, whose access the
-  # legalized cells beside it changed (u_seq.lane_counts[30]_reg/SE on top run 24). The session then
+  # legalized cells beside it changed. The session then
   # runs again with the wires of that cell's nets taken off too, at most ECO_EDIT_TRIES times (3).
   set tries [expr {[info exists ::env(ECO_EDIT_TRIES)] && $::env(ECO_EDIT_TRIES) ne "" ? $::env(ECO_EDIT_TRIES) : 3}]
   for {set try 1} {1} {incr try} {
