@@ -3,7 +3,7 @@ Kurtatsch-HCMP integration notes
 
 Kurtatsch-HCMP is the histogram accumulator and bit-plane compressor of a stacked SPAD direct time-of-flight sensor. You place it on the logic die as one hard block, ``hcmp``, in ASAP7. It takes the events of 64 macro-pixels from the pixel die on its north edge and sends each coded line on a 32-bit readout stream on its south edge, beside its AHB-Lite registers and its clock pins. Inside, eight instances of the hardened lane ``hcmp_lane`` stand in a row and abut, under a strip of top rows along the north edge. The top's own logic lies in a strip along the south edge, and each lane's staging memory stands in a notch in the lane's south-west corner, 0.24 um clear of the notch's west edge. The block is built for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-This guide describes the design of commit ed8d274 and later, in which the five faults that release 1.1 had at its ports are mended, laid out as lane run 11 and top run 26 (run records "Port faults of release 1.1", "Top outline and skew: top run 24" and "Top ECO: top runs 25 and 26"). Its sections on pins, clocks, the clock switch and resets describe that design. The lane is signed off; the top's sign-off is given in `Estimates and open items`_. A table or figure that names release 1.1 (commit 334dc1c: lane run 10 and top run 22, run record "Release 1.1 run") gives that release's measured figures, which the hand-off of the present layouts has not replaced in this guide; the note under the outline table says where the present layouts differ. Since release 1.0 (commit 1cf44ab, lane run 9 and top run 16) the lane's timing views, and the lane's views in the hand-off, limit the slew at each lane input (60 ps at the pixel inputs, 200 ps elsewhere), and every stage of the flow gives the same layout from the same files.
+This guide describes the design of commit ed8d274 and later, in which the five faults that release 1.1 had at its ports are mended, laid out as lane run 11 and top run 27 (run records "Port faults of release 1.1", "Top outline and skew: top run 24", "Top ECO: top runs 25 and 26" and "Clock trunk guides: top run 27"). Its sections on pins, clocks, the clock switch and resets describe that design. The lane is signed off; the top's sign-off is given in `Estimates and open items`_. A table or figure that names release 1.1 (commit 334dc1c: lane run 10 and top run 22, run record "Release 1.1 run") gives that release's measured figures, which the hand-off of the present layouts has not replaced in this guide; the note under the outline table says where the present layouts differ. Since release 1.0 (commit 1cf44ab, lane run 9 and top run 16) the lane's timing views, and the lane's views in the hand-off, limit the slew at each lane input (60 ps at the pixel inputs, 200 ps elsewhere), and every stage of the flow gives the same layout from the same files.
 
 Views
 -----
@@ -187,7 +187,7 @@ Clocks
      - 10 ns
      - scan shift only (``shift`` mode)
 
-Nine glitch-free multiplexers, one in each lane and one in the top, pass ``clk_tdc_a`` or ``clk_tdc_b`` to the lanes and the top's TDC logic, which form one synchronous domain. Behind a test multiplexer, ``scan_clk`` replaces every clock in test mode. The three TDC-side clocks enter at the middle of the south edge and run in matched trunks along the south strip to the nine multiplexers. The top's own multiplexer drives a trunk of the same shape to eight taps, one over each lane's part of the strip.
+Nine glitch-free multiplexers, one in each lane and one in the top, pass ``clk_tdc_a`` or ``clk_tdc_b`` to the lanes and the top's TDC logic, which form one synchronous domain. Behind a test multiplexer, ``scan_clk`` replaces every clock in test mode. The three TDC-side clocks enter at the middle of the south edge and run in matched trunks along the south strip to the nine multiplexers. The ``clk_tdc_b`` trunk runs on M6 with M5 and M7 risers; the other two take the layers that the global router gives them, from M2 up. The top's own multiplexer drives a trunk of the same shape to eight taps, one over each lane's part of the strip.
 
 The table gives the insertion from each clock pin to the clock pins of the registers and memories behind it, rising edge, on the final layout with extracted parasitics. It is measured with the drive that sign-off assumes at the pin (``BUFx4_ASAP7_75t_R``) and without derates. Each constraint file repeats the rows of its mode. Port delays count from the mean clock arrival at the block's registers, so you balance the chip's registers that exchange data with the block to the mean insertion of the pin that clocks them. The timing views' clock tree paths count from an ideal edge at the pin, without that drive, so they differ a little from the table.
 
@@ -463,7 +463,7 @@ The following rest on estimates:
 
 The lane is signed off: the release run gave SIGNOFF PASS with 29 checks on lane run 10, and so did ``signoff run --release``.
 
-On the present layouts (lane run 11 and top run 26, run record "Top ECO: top runs 25 and 26") the lane gives SIGNOFF PASS with 28 checks, and the top SIGNOFF OPEN with 28 checks passed and ``macros`` alone open: setup +28.5 ps at SS in ``short`` on a pixel input into lane 3, hold +2.8 ps at FF in ``long`` on another, no pin over a slew or capacitance limit. Flat timing of both levels passes (setup +6.8 ps at SS, hold +8.6 ps at FF), and the clock trees' duty-cycle distortion is 43.39 ps derated against the 40 ps budget. The paragraphs below give release 1.1's figures.
+On the present layouts (lane run 11 and top run 27, run record "Clock trunk guides: top run 27") the lane gives SIGNOFF PASS with 28 checks, and the top SIGNOFF OPEN with 28 checks passed and ``macros`` alone open: setup +29.9 ps at SS in ``short``, hold +6.6 ps at FF in ``shift`` and +8.1 ps in ``short`` and ``long``, no pin over a slew or capacitance limit (worst lane input 196.7 ps against 200 ps). Flat timing of both levels passes (setup +12.0 ps at SS on a pixel input into lane 0, hold +8.1 ps at FF), and the clock trees' duty-cycle distortion is at most 16.23 ps at SS, 37.65 ps derated against the 40 ps budget. The timed clock-switch simulation of these layouts passes 18 of 18 items: shortest phase 0.483 ns at SS and 0.493 ns at FF against 0.460 ns, every multiplexer settled within 9.381 ns; the 500 ps target is missed by 17 ps at SS, as in release 1.1. The paragraphs below give release 1.1's figures.
 
 The top is not signed off. Its sign-off in the release run gives SIGNOFF OPEN with 29 checks passed and one open, and ``signoff run --release`` fails on that one alone, the macro overlap below; every timing item in every mode and corner, the slew and capacitance limits, static drop, DRC and LVS passed. The project's own checks on the same layout pass too, flat timing of both levels among them. The margins that they leave are thin in places:
 

@@ -69,7 +69,7 @@ Top
 Clocking
 --------
 
-The lanes and the top's TDC logic form one synchronous domain. Nine glitch-free multiplexers, one in each lane and one in the top, pass ``clk_tdc_a`` or ``clk_tdc_b`` and, behind a test multiplexer, ``scan_clk`` in test mode. ``clk_tdc_a``, ``clk_tdc_b`` and ``scan_clk`` enter at the middle of the south edge and run in matched trunks along the south strip to the nine multiplexers: a port buffer, one buffer over the middle of each group of four lanes, and one over each pair, which drives the pair's clock pins. The lane's clock pins stand at the middle of its south edge east of the notch, under its multiplexer.
+The lanes and the top's TDC logic form one synchronous domain. Nine glitch-free multiplexers, one in each lane and one in the top, pass ``clk_tdc_a`` or ``clk_tdc_b`` and, behind a test multiplexer, ``scan_clk`` in test mode. ``clk_tdc_a``, ``clk_tdc_b`` and ``scan_clk`` enter at the middle of the south edge and run in matched trunks along the south strip to the nine multiplexers: a port buffer, one buffer halfway to each group of four lanes, one over the group's middle, and one over each pair, which drives the pair's clock pins. The ``clk_tdc_b`` trunk is routed on M5 to M7, horizontal runs on M6, along guides that the flow writes for it after global routing (``flow/route/trunk_guides.tcl``), since the global router takes the nets into the lanes' clock pins for signal nets and leads them on M2; the ``clk_tdc_a`` and ``scan_clk`` trunks follow the global router. The lane's clock pins stand at the middle of its south edge east of the notch, under its multiplexer.
 
 The top's own multiplexer sits at the middle of the die beside the ports. Its TDC clock runs in a trunk of the same shape to eight taps, one over the middle of each lane's part of the strip, and each tap drives a tree over the top's flops and clock gates below that lane. A staging memory hangs on a buffer of its own beside a leaf of its lane's tap, so that it is clocked at the flops' depth. A tap over the central logic drives up to 480 sinks and an outer one about 100, so the trees differ by a level: the early taps take delay buffers ahead of them until every tap's flops arrive within 15 ps of the latest. Inside a tap's tree the builder also puts a few clock gates and leaf buffers a level higher than the rest, so any leaf whose flops arrive more than 20 ps before the top's mean takes a delay buffer at its input. The whole top tree is then delayed at the multiplexer until its flops arrive within 15 ps of 25 ps before the lanes' mean, so that the drain links into the top keep their hold at the fast corner without buffers.
 

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run that decided something. Up to placement, slack is at the slow corner with ideal clocks and parasitics estimated from placement, in the ``short`` and ``long`` modes. Routed rows give the sign-off's figures over all corners.
 
-The layout pictures are generated files. ``hcmp_place.png`` comes from top run 24 (whose placement top runs 25 and 26 keep), ``hcmp_route.png`` and ``hcmp_route_small.png`` from top run 26, ``hcmp_lane_place.png`` and ``hcmp_lane_route.png`` from lane run 11, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
+The layout pictures are generated files. ``hcmp_place.png`` comes from top run 24 (top run 27 placed the top again to the same picture, byte for byte), ``hcmp_route.png`` and ``hcmp_route_small.png`` from top run 27, ``hcmp_lane_place.png`` and ``hcmp_lane_route.png`` from lane run 11, each written by the flow's image scripts (``flow/place/image.tcl``, ``flow/finish/image.tcl``) into ``build/LEVEL/reports/``. ``hcmp_route_small.png``, the README's picture, is ``hcmp_route.png`` scaled by ImageMagick: ``convert runs/hcmp_route.png -resize 1200x runs/hcmp_route_small.png``.
 
 .. list-table::
    :header-rows: 1
@@ -627,3 +627,15 @@ The layout pictures are generated files. ``hcmp_place.png`` comes from top run 2
    * - CI (``.ci/run``) on a clean clone with an empty HOME, 7 cores beside top run 26's checks
      - fa23d5f
      - 13 passed, 0 failed in 1,075 s
+   * - ``signoff run signoff/hcmp_lane.toml -j 6 --record`` on lane run 11, after the ECO stage's comments changed (the lane's ECO stage, rebuilt with them, wrote the same database, MD5 e76eebc2...)
+     - 09a1f55
+     - SIGNOFF PASS, 28 passed; figures unchanged
+   * - top run 27: ``make LEVEL=hcmp THREADS=8 CORES=7-14 finish`` in the checkout on lane run 11, from the floorplan, then ``signoff run signoff/hcmp.toml -j 7 --record`` (run record "Clock trunk guides: top run 27")
+     - 09a1f55
+     - SIGNOFF OPEN, 28 passed, open ``macros`` alone: setup +29.9 ps at SS in ``short``, +216.1 ps in ``long``, hold +8.1 ps at FF in ``short`` and ``long``, +6.6 ps in ``shift``, no pin over a slew or capacitance limit (worst 196.7 ps against 200 ps), clock slew 45.7 ps at TT, drop 0.761%, 23,782 cells; the ``clk_tdc_b`` trunk on M6 with M5 and M7 risers; 0 router markers; the ECO added one buffer and routed it with 0 markers on its third try (2,483 s) after two that stopped with DRT-1231
+   * - project checks on lane run 11 and top run 27, beside its sign-off run (some on the folder of a ``signoff run --only parasitics`` of the same layout)
+     - 09a1f55
+     - ``make switch-dcd`` 8 passed, 0 failed (16.23 ps at SS, 37.65 ps derated against 40 ps); clock-check top 18 of 18 (skew 65.8 ps at SS in ``short``, 65.7 ps in ``long``; insertion 497.5 ps); final-targets 35 of 35; flat timing 126 of 126 (setup +12.0 ps at SS, hold +8.1 ps at FF); xcheck 16 of 16; switch-sim 6 of 6 (0.500 ns, 9.246 ns); scan shift top 8 of 8, flat 72 of 72 (2,728 s); ``make switch-sim-timed`` 18 passed, 0 failed (3,710 s; shortest phase 0.483 ns at SS, 0.493 ns at FF; settled within 9.381 ns); ``make handoff HANDOFF_JOBS=3 THREADS=1`` 280 passed, 0 failed (1,811 s); ``make switch-sim-timed-negative`` 8 passed, 0 failed (2,601 s)
+   * - CI (``.ci/run``) on a clean clone with an empty HOME, 7 cores
+     - 09a1f55
+     - 13 passed, 0 failed in 1,303 s
